@@ -1,0 +1,36 @@
+include = "signoff/corvus_rpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/corvus_rpe/synth.v"
+odb = "build/corvus_rpe/final.odb"
+gds = "build/corvus_rpe/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/corvus_rpe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/corvus_rpe.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis; the RTL only declares the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each reset port is an outside asynchronous pin, taken into its own domain by a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives the resets directly"
