@@ -1,0 +1,163 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work began, by
+working concrete cases through it by hand: area and pin counts against the floorplan, budgets
+across boundaries and corners, the clock and power plans, and the design's own hazards. Only
+faults that could be shown with a failing case were kept, and the plan was corrected for each of
+them. Rows D1 to D10 are those findings. Rows S1 to S6 are cases from a second review of the
+plan. Each showed a fault of the plan, and the specification settles it.
+
+The last column names the bench run, the flow run or the check that covers each row. None of
+these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A stripe's last write is sampled at W and its flush read of offset 0 loads bank 0 at W+2. A
+       fold of another stripe granted to bank 0 at W+1 loads the bank at the same edge, and that
+       fold is lost or folds the wrong data. A flush that restarts after egr_tready falls meets
+       the same.
+     - high
+     - Page-done is taken as the op enters the result register and completion is registered at W.
+       The sequencer reserves each flush read's bank one cycle ahead, and the scheduler grants
+       nothing on it. The skid FIFO was derived again from the credit loop.
+     - flush, and the bank pipeline model
+   * - D2
+     - A non-first page three beats behind its first member reads a word at the edge at which the
+       first member's beat writes it. The forwarded value hides the bad read, but the macro has no
+       conflict handling between its ports, and its model does not show the fault.
+     - medium
+     - The word is compared with the three ops ahead at the bank input register, and a hit does
+       not read.
+     - lag (lags of 1 to 4 beats), and the port A against port B address assertion in every run
+   * - D3
+     - Four member pages of one stripe, the first member among them, start on four ports in one
+       cycle. Under "accepted before" three are refused and the stripe never completes, while two
+       first members or two pages of one die in one cycle both pass.
+     - medium
+     - The rule is "no later than", and starts in one cycle are resolved in a fixed order, the
+       first members first (see S5).
+     - starts
+   * - D4
+     - Dies 5, 6 and 7 of one stripe run in lockstep on three ports, and their last beats merge
+       into one write. Only one die is marked received, so the stripe stays OPEN.
+     - high
+     - Each op carries a 32-bit mask of the dies whose page ends in it.
+     - lastmerge (two, three and four merged last beats)
+   * - D5
+     - A first-member page that skips offset 10 lets another member fold the old parity at offset
+       10, and the issue count stops short of 256, so another port's last beat waits for ever. An
+       early TLAST does the same. A dropped page leaves its slot OPEN for good, since FREE needs
+       DONE.
+     - high
+     - Each port checks offset order, TLAST only at offset 255 and constant slot, die and first
+       flag. A failing page is discarded through TLAST, its slot goes to FAILED, beats of a FAILED
+       slot are dropped, and ABORT frees an OPEN or FAILED slot once it has drained.
+     - malformed, abort
+   * - D6
+     - rst_cfg_n falls 9.4 ns after a clk_cfg edge that registered an OPEN strobe and clears cfg
+       flops inside the setup window of core flops, on a path that no timing arc covers. An
+       awready registered high just before rst_core_n falls accepts a write while the core is in
+       reset.
+     - high
+     - Each reset is asserted and released at its own domain's edge through a synchronizer, both
+       clocks run during reset, and the core reset is announced to the clk_cfg side at least one
+       clk_cfg cycle ahead, so that the slave drops ready. The minimum reset lengths cover this.
+     - resets (each reset alone in mid-traffic and at each phase of a transfer, both together
+       from a random start, at the minimum lengths, and an access in the first cycle after each)
+   * - D7
+     - Rewriting an OPEN slot's mask from 0xF to 0x3 while die 2 is in mid-page flushes partial
+       parity. An OPEN with mask 0 and count 0 completes at once and sends the previous stripe's
+       parity.
+     - medium
+     - One staging set, which OPEN copies into a FREE slot. Slot fields are read-only, and OPEN
+       is refused with an empty mask or a count that does not match it.
+     - registers
+   * - D8
+     - With the register clock branch at 1.5 ns and the macro branch at 0.8 ns, 5% OCV leaves an
+       effective offset of 0.585 ns and B_DIN hold of -0.07 ns at the slow corner, so hold cells
+       would go on all 512 B_DIN pins.
+     - medium
+     - The macro clock offset target is 0.85 ns at the slow corner, and the run reports the
+       offset and the hold slack on B_DIN, B_ADDR and A_ADDR at both corners.
+     - first clock-tree run
+   * - D9
+     - The size estimate counted synthesized cells. The clock, scan_en and reset trees at fanout
+       8, tie cells for about 3,700 tied macro pins and repeaters on long wires add about 7,000
+       cells, and a bank holds about 1,070 flops rather than 830, which takes 16 chains past 640
+       flops.
+     - medium
+     - The size table counts placed cells (about 38,000 at depth 4), the depth is chosen at trial
+       placement, the chain cap is 700, and a count that stays above the estimate at depth 2 is
+       reported with its breakdown.
+     - trial placement
+   * - D10
+     - The throughput claim rests on an unstated workload. The fold rate cannot exceed the mean
+       stripe width times the egress rate, so stripes of two members give about two beats per
+       cycle.
+     - medium
+     - The workload is defined: stripes of 4 to 32 members, slots at random among the open ones,
+       all ports busy, the start-order rule kept and egr_tready high.
+     - workload (fold_rate), narrow
+   * - S1
+     - A port pauses inside a page of an OPEN slot, the slot drains and is aborted, and firmware
+       reopens it for a new stripe that includes the same die. The paused page resumes with
+       consistent fields, its tail folds into the new parity and marks the die received, and the
+       stripe completes with wrong parity and no error.
+     - high
+     - When a slot enters FAILED, ABORT included, each port inside an admitted page of that slot
+       discards the rest of the page through TLAST, whatever the slot's later state.
+     - abort
+   * - S2
+     - The first-member page stops at offset 99, and another member's beat at offset 100 is held
+       at its head, which fills its queue. ABORT waits for that beat to drain while the slot stays
+       OPEN, so the beat is never dropped, and the port stays blocked until a core reset.
+     - high
+     - ABORT moves an OPEN slot to FAILED at once, so its held and later beats are dropped, and
+       the slot goes to FREE once drained.
+     - abort
+   * - S3
+     - clk_core enters on the south edge and clk_cfg on the north edge, each through its own chip
+       branch, and sign-off assumes that both reach the ports together. A core-to-cfg path with
+       0.02 ns of hold slack fails by 0.23 ns when clk_cfg comes 0.3 ns late, and an early
+       clk_cfg does the same to cfg-to-core paths.
+     - high
+     - The integration notes allow at most 150 ps of skew between the two clock ports, and the
+       constraints add it to the setup and hold uncertainty between the clocks, in both
+       directions and both revisions.
+     - trial placement, and the timing of both revisions at sign-off
+   * - S4
+     - After a core reset a sender continues an old first-member page at offset 101. The page is
+       refused, but its first flag moves the slot to FAILED, so a FREE slot cannot be opened and a
+       slot in FLUSH fails its finished parity.
+     - medium
+     - A refused start changes no slot state. Only a page admitted in the slot's present OPEN
+       period can fail it.
+     - malformed, resets
+   * - S5
+     - A member page on port 0 and its first-member page on port 3 start in one cycle. Plain port
+       order checks port 0 first, finds no first member and refuses it, so the stripe never
+       completes.
+     - high
+     - First-member starts are resolved before the other starts of the cycle. Port order decides
+       only between two first members or two pages of one die.
+     - starts
+   * - S6
+     - A page fails at its second beat while its granted first beat has not reached the result
+       register. The slot stays OPEN although that beat is written, so a resend folds offset 0
+       twice or is refused, and the outcome depends on bank timing.
+     - high
+     - The slot goes to FAILED whenever an admitted page fails a check, whether or not any of its
+       beats has been folded.
+     - malformed
+
+The protocol models' findings are entered in this table when the models have run.

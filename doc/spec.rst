@@ -1,0 +1,847 @@
+========================
+Corvus-RPE specification
+========================
+
+Corvus-RPE is the die-level RAID parity accumulator of an SSD controller. Four AXI4-Stream
+ports bring 4 KB pages bound for the NAND dies, 128 bits a beat. Each beat is XOR-folded into
+the parity slot of its stripe, and the sixteen slots live in sixteen two-port SRAM macros. When
+all member pages of a stripe have been folded, the 256 parity beats of the slot leave on one
+AXI4-Stream egress port to the channel sequencer. Firmware opens, aborts and frees slots over a
+32-bit AXI4-Lite port.
+
+The block is one flat level, ``corvus_rpe``, in IHP SG13G2. The base revision is signed off at
+103 MHz. A second revision at 107 MHz is made from the routed base by timing ECO, and both
+revisions ship. What is seen at the ports and registers, and the outcome wherever requests
+meet, is specified in the Corvus-RPE interface document. This document gives the design behind
+it, with its floorplan, clocking and the derivation of its main sizes.
+
+Units and data flow
+===================
+
+Data moves from the west edge to the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Contents
+   * - ingress port, one per port
+     - ``rpe_ingress``
+     - input register at the pins, page checks, admission request, queue of INGRESS_DEPTH
+       entries (default 4, range 2 to 6)
+   * - bank scheduler
+     - ``rpe_sched``
+     - same-word merge, first-member issue counts, round-robin bank arbitration, flush
+       reservation, op registers
+   * - bank crossbar
+     - ``rpe_xbar``
+     - four ports to four banks, 128 bits, with the XOR of merged beats
+   * - bank pipeline, one per bank
+     - ``rpe_bank``
+     - four SRAM wrappers, bank input register, read capture, fold with forwarding, write
+   * - context table
+     - ``rpe_context``
+     - 16 slot entries, start check, completion, close-and-flush sequencer
+   * - egress
+     - ``rpe_egress``
+     - collection of flush beats from the banks, skid FIFO, output register
+   * - register interface
+     - ``rpe_cfg`` (clk_cfg), ``rpe_regs`` (clk_core)
+     - AXI4-Lite slave, register file, interrupt
+   * - wrappers
+     - ``rpe_sram_2p``, ``rpe_clock_gate``, ``rpe_reset_sync``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist, sg13g2_slgcp_1 with its test enable, reset
+       synchronizer with scan bypass
+   * - package
+     - ``rpe_pkg``
+     - sizes and state codes
+
+Beat addressing
+---------------
+
+A beat of slot ``s`` at offset ``o`` goes to bank ``o[1:0]`` and word ``{s[3:0], o[7:2]}``. A
+page therefore walks the banks in rotation, and a slot is 64 words in each bank. Two beats
+meet on one word only when they share slot and offset.
+
+A bank is four RM_IHPSG13_2P_1024x32_c2_bm_bist macros side by side, and macro ``k`` holds
+bits ``32k+31`` to ``32k`` of the beat. Port A of each macro reads (fold read or flush read)
+and port B writes. The BIST inputs are tied inactive, A_DLY and B_DLY are tied to 1 as the
+datasheet asks, and the bit masks are all ones. The first member of a stripe writes its beats
+through instead of folding them, so a slot needs no clearing between stripes.
+
+Pipeline
+========
+
+Edge ``n`` is the rising clk_core edge that ends cycle ``n``. A beat that waits on nothing moves
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Stage
+     - Where
+   * - E0
+     - beat accepted into the ingress input register (TVALID and TREADY high)
+     - west, at the pins
+   * - E1
+     - page checks and start check on the input register, beat written into the queue or
+       discarded
+     - west
+   * - E2
+     - scheduler grant, merged data and the bank's op registered
+     - west, mid-height
+   * - E3
+     - bank input register loaded, one address copy per macro, driving A_ADDR, A_MEN and A_REN
+     - beside the macros
+   * - E4
+     - port A samples the read
+     - macro
+   * - E5
+     - A_DOUT captured, with no logic between pin and flop
+     - at the DOUT pins
+   * - E6
+     - fold result registered (operand XOR op data)
+     - beside the macros
+   * - E7
+     - port B samples the write from the result register
+     - macro
+
+Accepted to written takes 7 cycles, against the limit of 8. A beat that enters an empty queue
+at E1 can be granted at E2.
+
+The architecture plan had six cycles. An admission stage (E1) was added after the input
+register, so that the page checks and the start check, which is a round trip to the context
+table in the north-west corner, get a cycle of their own and a discarded beat takes no
+queue entry. One more register stage between the op register and the bank input register would
+still fit within the limit, but it would also bring the flush latency to its limit of 6.
+
+Forwarding and read suppression
+-------------------------------
+
+The macro returns at a read edge the contents from before any write at that edge, and it has no
+conflict handling between its ports. Consider an op loaded into the bank input register at edge
+``t``. It reads at ``t+1``. The op loaded one cycle earlier writes at ``t+3``, two cycles earlier
+at ``t+2``, three earlier at ``t+1`` and four earlier at ``t``. So the read sees the write of the
+op four cycles ahead but not those of the three nearer ones, and the op three cycles ahead writes
+the same address at the very edge at which the read is sampled. Forwarding therefore covers the
+three ops ahead.
+
+* As an op is loaded into the bank input register, its word is compared with the three ops ahead
+  of it in the bank (after the load, in the read, capture and result stages).
+* On a hit the op does not read (A_MEN low). A first-member write-through does not read either.
+  A flush read always reads, since no write of its slot is in flight.
+* The fold takes its operand newest first: the result register (one ahead), history 1 (two
+  ahead), history 2 (three ahead), else the captured DOUT, and zero for a write-through.
+* The operand select is computed at the compare and carried down the pipeline in flops, so the
+  one-ahead loop (result register, 4:1 select, XOR, result register) closes in one cycle beside
+  the macros.
+* A flush read writes nothing and is not a forwarding source.
+* An assertion in ``rpe_bank`` checks that port A never reads the address that port B writes at
+  the same edge.
+
+Merge and arbitration
+---------------------
+
+* Queue heads (one per port) with the same slot and offset are merged into one op whose data is
+  the XOR of their beats. A merge that includes the first member's beat is a write-through of
+  that XOR.
+* The op carries ``die_mask[31:0]``, the dies whose page ends in it, so two to four last beats
+  merged into one write complete all their pages.
+* Heads on one bank with different words are arbitrated round-robin, and a merged group is one
+  request that wins or waits as a whole. The losers wait at their heads.
+* A head of a FAILED slot is popped without an op in any cycle, whatever its bank.
+* A bank that is reserved for a flush read in a cycle grants no head in that cycle.
+
+Slot lifecycle
+==============
+
+A slot entry holds the stripe ID (16 bits), the member mask (32 dies), the expected count, the
+state, the received mask, the started mask, the first-member-started flag and the abort flag.
+Firmware writes stripe ID, mask and count into one staging set, then issues a command naming a
+slot. OPEN copies the staging set into a FREE slot, and the fields of a slot are read-only. This
+keeps an open stripe from being changed under traffic and an empty stripe from flushing stale
+parity.
+
+The states are FREE (0), OPEN (1), FAILED (2), FLUSH (3) and DONE (4). The table gives the next
+state for each event. A dash marks an event that cannot occur in that state. A refused command
+changes nothing but the refusal status, and a refused page start changes nothing but the page,
+which is discarded.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+   :widths: 10 12 9 14 12 12 10 10 11
+
+   * - State
+     - OPEN command
+     - FREE command
+     - ABORT command
+     - page start
+     - admitted page fails
+     - completion
+     - last egress beat
+     - drained
+   * - FREE
+     - OPEN if the staging set is valid, else refused
+     - refused
+     - refused
+     - refused
+     - no change
+     - \-
+     - \-
+     - \-
+   * - OPEN
+     - refused
+     - refused
+     - FAILED, abort flag set, kill
+     - admitted if the start check passes, else refused
+     - FAILED, kill
+     - FLUSH
+     - \-
+     - \-
+   * - FAILED
+     - refused
+     - refused
+     - abort flag set
+     - refused
+     - no change
+     - \-
+     - \-
+     - FREE
+   * - FLUSH
+     - refused
+     - refused
+     - refused
+     - refused
+     - \-
+     - \-
+     - DONE, interrupt cause set
+     - \-
+   * - DONE
+     - refused
+     - FREE
+     - refused
+     - refused
+     - \-
+     - \-
+     - \-
+     - \-
+
+The events are defined as follows.
+
+* The staging set is valid when the mask is not empty and the count equals the mask's
+  population. An accepted OPEN copies ID, mask and count, and clears the received mask, the
+  started mask, the first-member-started flag, the abort flag and the scheduler's first-member
+  issue count of the slot.
+* "Admitted page fails" is a page that passed its start check in the slot's present OPEN period
+  and later fails a page check. In any other state it changes nothing.
+* Completion is the received mask equal to the member mask in OPEN.
+* Drained applies to a FAILED slot with its abort flag set. It is the first cycle in which no
+  beat that names the slot is in an input register, a queue, an op register or a bank pipeline
+  stage.
+* A core reset returns all slots to FREE with their fields cleared.
+
+When a command and an event reach one slot at the same edge, the command is judged against the
+state before the edge. The one conflict is ABORT against completion. There the completion is
+taken, the slot goes to FLUSH and the ABORT is refused, because the slot counts as complete in
+that cycle.
+
+First-member ordering
+---------------------
+
+Because first members write through, a non-first beat at offset ``o`` may fold only after the
+first member's beat at ``o`` has been issued. The scheduler keeps for each slot a count
+``C[s]`` (0 to 256) of first-member beats issued, cleared by OPEN.
+
+* A non-first head of slot ``s`` at offset ``o`` issues only if ``o < C[s]``, or if it merges in
+  the same cycle with the first member's head of the same slot and offset.
+* First-member heads are not held by this rule.
+
+This can deadlock across ports unless pages start in order. The start-order rule asks the sender
+to have the first beat of a stripe's first-member page accepted no later than the first beat of
+any other member page of that stripe. The start check enforces it by refusing a non-first page
+whose first member has not started, earlier or in the same cycle on any port. So each admitted
+non-first page has a first member that started no later than itself.
+
+With that, the wait chain always ends. Take a held head of a non-first page ``P`` of slot ``s``.
+It waits for a beat of the first-member page ``F`` of ``s``, which started no later than ``P``.
+If the head of ``F``'s port is a beat of ``F``, the rule does not hold it, and round-robin and the
+flush reservations (one bank a cycle) let it issue within a bounded time. Otherwise the head of
+that port belongs to a page ``Q`` that the port accepted before ``F``. A port accepts one beat a
+cycle, so ``Q`` started strictly before ``F`` and therefore strictly before ``P``. If ``Q``'s
+head is held in turn, the same step applies. Each step reaches a page that started strictly
+earlier, so the chain is finite and ends at a head that can issue. A sender that stops in the
+middle of a first-member page stops its followers too, and ABORT releases them.
+
+Without the rule the wait can close on itself. Port 0 holds a non-first page of slot A ahead of
+the first member of slot B, and port 1 holds a non-first page of B ahead of the first member of
+A, so each head waits on a beat behind the other. The start check refuses such a page, and a
+sender that breaks the rule loses the page (counted and flagged) instead of hanging the block.
+
+Acceptance checks
+-----------------
+
+Each ingress port checks each accepted beat in the E1 stage.
+
+* A page starts with the first beat after reset or after a TLAST beat. A start must have offset
+  0 and no TLAST, or it is refused as an order error.
+* Within a page, the offset is the previous one plus one, TLAST comes with offset 255 and only
+  there, and slot, die (TDEST) and first flag equal those of the first beat of the page. A beat
+  that breaks the offset or TLAST rule is an order error, and one that changes slot, die or first
+  flag is a field error.
+* A page that fails is discarded from the failing beat up to and including the next TLAST.
+  Discarded beats do not enter the queue.
+
+The start of a page (its first beat, offset 0) is checked against the slot in ``rpe_context``, in
+the same cycle.
+
+* The slot is OPEN.
+* The die is in the member mask and has not started.
+* A first-member page needs that no first member has started.
+* A non-first page needs that the first member has started, earlier or in this cycle.
+
+Starts on one slot in one cycle are taken one after another, each against the slot as the
+earlier ones left it. The first-member starts come first, in port order (port 0 first), and the
+other starts follow in port order. So a first member and other members starting together are all
+admitted. Of two first members only the lower port's page is admitted, of two non-first pages of
+one die only the lower port's, and of a first-member page and a non-first page of one die the
+first member.
+Starts on different slots do not interact. The architecture plan resolved all starts in plain
+port order, which refused a member page on a lower port than its first member in the same cycle.
+
+Failure and kill
+----------------
+
+* A refused start changes no slot state. Its page is discarded through TLAST, counted and
+  flagged. The plan also failed the slot when a refused page carried the first flag, which let a
+  stray page fail a FREE slot or a slot in FLUSH.
+* An admitted page that fails a check moves its slot from OPEN to FAILED, whether or not any of
+  its beats has been folded yet. The plan failed the slot only when a beat had already folded,
+  and that made the outcome depend on how long the page's first beats took to reach the bank.
+* When a slot enters FAILED, for any reason including ABORT, ``rpe_context`` broadcasts
+  ``slot_kill``. Each port inside an admitted page of that slot then discards the rest of the
+  page through TLAST, whatever state the slot has later.
+* Beats of the slot that are already queued are popped at the head without an op. Beats already
+  in an op register or a bank pipeline finish their write. This is harmless, because FREE waits
+  for them and the next stripe's first member writes through.
+
+ABORT and drain
+---------------
+
+ABORT of an OPEN slot moves it to FAILED at once, with the kill, and sets its abort flag. ABORT
+of a FAILED slot sets the flag. A FAILED slot with the flag set goes to FREE when it is drained.
+ABORT of a FREE, FLUSH or DONE slot is refused.
+
+Moving the slot to FAILED first releases both kinds of waiting page. A page held by the
+first-member rule is popped at the head, so its port runs again, and a page paused at its source is
+marked at its port, so that its tail is discarded even after the slot has been reopened. The
+architecture plan kept the slot OPEN until it drained, which could wait for ever on beats held by
+the ordering rule of the slot itself, and let a paused page's tail fold into the next stripe of the
+slot. Note that a beat being discarded at a port still names its slot, so FREE follows only once
+such a page has passed its TLAST or its sender has paused.
+
+Completion
+----------
+
+The bank reports ``done_valid``, ``done_slot`` and ``done_dies`` in the cycle in which the op
+enters the result register (E6), and the slot's received mask takes the dies at that edge. When
+the received mask equals the member mask in OPEN, the compare is registered at the next edge
+``W``, which is also the edge that samples the last write, and the slot goes to FLUSH.
+
+Flush
+-----
+
+Slots in FLUSH are served one at a time, the lowest slot number first among those waiting when
+a flush starts. The sequencer issues 256 reads in offset order, at most one a cycle and each
+only with egress credit. The next waiting slot can start in the cycle after the previous slot's
+last read.
+
+``flush_reserve[b]`` is a registered output of the sequencer. When it is high in cycle ``c``, the
+scheduler grants no head on bank ``b`` in cycle ``c``, and the flush read is loaded into bank
+``b``'s op register at edge ``c``. A flush read therefore cannot meet a granted fold, and a flush
+that restarts after egress back-pressure takes the same path. No fold to a slot in FLUSH exists,
+because all its members are complete. The plan let first-member write-throughs use the reserved
+bank. They now wait like folds, because a bank takes one op a cycle into its op register.
+
+The first read's reservation is registered at ``W``, in the cycle of the completion compare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Event
+   * - W-1
+     - last op enters the result register, received mask complete
+   * - W
+     - last write sampled, completion registered, slot in FLUSH, reservation of bank 0
+       registered
+   * - W+1
+     - flush read of offset 0 in the op register of bank 0
+   * - W+2
+     - bank input register loaded
+   * - W+3
+     - read sampled, after the last write
+   * - W+4
+     - DOUT captured
+   * - W+5
+     - first beat in the egress output register
+
+The last member written to the first egress beat takes 5 cycles, against the limit of 6. This
+holds when the sequencer is idle and egress has credit. A slot that completes while another is
+flushing waits in FLUSH for its turn.
+
+Egress
+------
+
+Egress sends one beat per cycle whenever egr_tready is high. TUSER carries the stripe ID and
+TLAST marks offset 255. Once TVALID is high, TDATA, TUSER and TLAST hold until TREADY. The slot
+goes from FLUSH to DONE at the TLAST handshake, and its done interrupt cause is set.
+
+The skid FIFO is sized by the credit loop. ``rpe_egress`` registers ``egr_space_ok``, so that the
+egr_tready pin on the east edge does not have to reach the sequencer in the north-west corner
+within the cycle. A place granted at edge ``c-1`` is taken by the reservation registered at
+``c``. The read passes the op register (``c+1``), the bank input register (``c+2``), the macro
+(``c+3``) and the capture register (``c+4``), and reaches egress at ``c+5``. With egr_tready high
+the beat leaves the output register at ``c+6``, and egress grants the freed place again at that
+edge. Each place thus serves one beat every seven cycles, and one beat per cycle needs seven
+places: the output register and six FIFO entries. The same count bounds the beats in flight
+when egr_tready falls, so the FIFO cannot overflow. The architecture plan gave five entries,
+counting only the reads between the reservation and the output register.
+
+Throughput
+==========
+
+Four beats fold per cycle when the heads fall on four banks or on one word. Each page walks the
+banks in rotation, so four ports on four different banks stay apart, and a conflict only shifts
+one port's phase. In a flush cycle one bank is reserved, so at most three ops issue in it.
+
+A stripe of ``w`` members folds ``256 w`` beats and leaves as 256 egress beats, so over a run the
+fold rate cannot exceed the mean stripe width times the egress rate. Stripes of two members would
+hold the block to about two beats per cycle, whatever its design. The workload on which the
+requirement is measured is therefore defined as follows.
+
+* Stripes of 4 to 32 members, uniformly distributed (mean 18).
+* Slots chosen at random among those open.
+* All four ports kept busy, with the start-order rule obeyed.
+* egr_tready held high.
+
+On this workload the bound is 18 beats per cycle, far above four, so the figure is set by bank
+conflicts, the first-member ordering and the flush reservations. A stripe of mean width brings
+4,608 beats, which take at least 1,152 cycles at four a cycle, and its flush reserves one bank in
+256 of them.
+
+The testbench's workload run prints two figures.
+
+* ``fold_rate``: folded input beats per cycle, from the first accepted beat to the last. The
+  requirement is at least 3.0.
+* ``egress_rate``: the lowest, over the run's flushes, of beats sent per cycle with egr_tready
+  high, from a flush's first beat to its TLAST. The requirement is 1.0.
+
+We expect about 3.5 beats per cycle at INGRESS_DEPTH 4. This is the architecture plan's
+estimate. The bench has not run yet, so nothing is measured.
+
+**Measured in run workload at INGRESS_DEPTH 4: fold_rate to be measured, egress_rate to be
+measured.**
+
+The figure is restated for the depth that the trial placement picks, on the synthesized and the
+final netlists. The narrow run (stripes of four members) reports its fold rate separately, and that
+is not measured yet either.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 24 20
+
+   * - Clock
+     - Port
+     - Base revision
+     - ECO revision
+     - Shift
+   * - clk_core
+     - south edge
+     - 9.709 ns (103 MHz)
+     - 9.346 ns (107 MHz)
+     - 40 ns
+   * - clk_cfg
+     - north edge
+     - 19.418 ns
+     - 18.692 ns
+     - 40 ns
+
+clk_cfg is half of clk_core, from the same source with aligned rising edges. Paths between the
+two are timed as synchronous, with no synchronizer. The two ports may arrive up to 150 ps apart at
+the block boundary, and the constraints add that skew to the setup and hold uncertainty of all
+paths between the clocks, in both directions and both revisions.
+
+Register handshake
+------------------
+
+``rpe_cfg`` (clk_cfg) and ``rpe_regs`` (clk_core) exchange each register access by a four-phase
+handshake that is timed synchronously.
+
+* ``rpe_cfg`` raises ``req`` with ``req_write``, ``req_addr[11:0]``, ``req_wdata[31:0]`` and
+  ``req_wstrb[3:0]``, all registered on clk_cfg and stable while ``req`` is high.
+* ``rpe_regs`` executes the access once, on ``req`` high and ``ack`` low, then raises ``ack`` with
+  ``ack_resp[1:0]`` and ``ack_rdata[31:0]``, stable while ``ack`` is high. It drops ``ack`` when
+  ``req`` is low.
+* ``rpe_cfg`` completes the AXI4-Lite transfer on ``ack``, drops ``req``, and waits for ``ack``
+  low before the next request.
+
+A cfg reset drops ``req`` and the core then drops ``ack``, so no request is executed twice.
+
+Resets
+------
+
+Each clock has an active-low reset, rst_core_n and rst_cfg_n, and both clocks run during
+reset. Each reset port enters an ``rpe_reset_sync``, a shift register clocked by the
+domain's clock whose first input is the raw reset. The chain itself is not reset,
+so the domain's reset is asserted and released at that domain's edges, and the other domain sees
+a timed transition. All other flops of the domain take the chain's output on their asynchronous
+reset pins, which recovery and removal checks time. scan_mode bypasses the chain.
+
+* The core reset passes two synchronizing stages and then three more. The tap after the second
+  stage gives ``core_notice``, which is high while the early tap or the core reset is low. It leads
+  the core logic into reset by three clk_core cycles, one clk_cfg cycle and one more, and falls
+  only once the core logic is out of reset.
+* ``rpe_cfg`` registers ``core_notice``. While it is high, awready, wready and arready are low,
+  and a transfer already accepted completes with SLVERR (read data 0).
+* While the core logic is in reset, all ingN_tready outputs and egr_tvalid are low.
+* The cfg reset passes two synchronizing stages. During a cfg reset the core keeps folding and
+  flushing, interrupt causes stay pending in the core, and cfg_irq is low.
+
+The minimum length of each reset is derived in the interface document, section Resets.
+
+Scan
+----
+
+The modes are ``func`` and ``shift``. Full scan is inserted by the flow, with 16 chains on the
+ports scan_in[15:0] and scan_out[15:0], scan_en and scan_mode.
+
+* Each chain holds flops of one clock domain only, and none is longer than 700 flops. Chains 0 to
+  14 hold the clk_core flops and chain 15 the clk_cfg flops.
+* scan_mode bypasses both reset synchronizers, so that the reset pins act directly in test.
+* Each clock gate is an sg13g2_slgcp_1 whose test enable is scan_en, so all gated registers
+  shift.
+* The SRAM clock pins are not gated.
+* No chain ends on a synchronizer's first stage.
+* Shift runs at 25 MHz (40 ns) on both clocks.
+
+The chain count follows from the flop count. The plan counts about 10,000 clk_core flops, which
+over 15 chains gives about 670 each, inside the cap of 700 with 5% to spare. The clk_cfg flops of
+``rpe_cfg``, a small part of the register interface's 250, fit on the sixteenth chain. If the
+clk_core count passes 10,500 (15 times 700), the cap cannot be held with 16 scan ports, and the
+count is reported with the size.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is counted as the tools count it, as the standard-cell area of the netlist that
+enters placement (with scan flops, before repair and the clock tree) plus the macro area, over
+the core area. The outline is a rectangle near 3:2 at 56% starting utilization.
+
+The sixteen macros are 685.49 by 385.37 um each, 4.227 mm2 together. The plan estimates 0.9 mm2 of
+cells, so the core is (0.9 + 4.227) / 0.56 = 9.15 mm2, or 3.71 by 2.47 mm at 3:2. These are the
+plan's figures. The outline is fixed from the measured cell area at RTL freeze and then joins the
+sign-off limits.
+
+Bank rows
+---------
+
+A bank is a horizontal row of four macros. Each macro keeps a 20 um halo, and the macros of a
+row stand one halo apart, so a row is 4 x 685.49 + 3 x 20 = 2802 um long. Bank 0 lies against
+the north edge of the core and bank 3 against the south edge. From north to south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Row
+     - Orientation
+     - Pins
+   * - bank 0
+     - R0
+     - facing down, into the upper channel
+   * - upper channel
+     -
+     - pipelines of banks 0 and 1
+   * - bank 1
+     - MX
+     - facing up, into the upper channel
+   * - back-to-back gap
+     -
+     - no pins, halos only
+   * - bank 2
+     - R0
+     - facing down, into the lower channel
+   * - lower channel
+     -
+     - pipelines of banks 2 and 3
+   * - bank 3
+     - MX
+     - facing up, into the lower channel
+
+Each bit slice of a bank pipeline sits beside the pins of its macro, and the bank control with the
+address copies runs along the channel. The crossbar feeds banks 0 and 1 through the upper channel
+and banks 2 and 3 through the lower one, and each channel carries its two banks' flush data east.
+
+Channels and strips
+-------------------
+
+The four rows take 1541 um of the 2470 um core height, which leaves 929 um. The back-to-back gap
+needs only the two halos (40 um), and the rest, 889 um, is split between the two channels, about
+444 um each including their halos.
+
+The channels are wider than their wiring needs. A channel carries two banks' ops from the west
+(128 data bits and about 50 control bits each) and two banks' flush data east (130 bits each),
+about 620 horizontal wires. Metal3 and Metal5 give 4.8 horizontal tracks per um, so at half the
+tracks these need about 260 um. Two bank pipelines, about 5,300 placed cells or 0.13 mm2, would
+fill about 50 um of the channel at full density. The outline is set by the 56% target, and the
+surplus in the channels eases the crossbar at high utilization.
+
+The 904 um left beside the rows form two strips. Their widths follow from the vertical wiring,
+since Metal2 and Metal4 give 4.2 vertical tracks per um, and from the cells that each strip holds.
+The sums below are on the safe side, because wires also pass over cells.
+
+* The west strip, about 700 um wide, holds the ingress queues beside their pins, the scheduler and
+  crossbar at mid-height between the two channel mouths, and the context table toward the
+  north-west corner below the AXI4-Lite pins. About 700 wires cross its middle (two queue heads of
+  150 bits and two bank feeds of 178 bits), which need about 340 um at half the tracks. Its
+  19,000 or so placed cells, about 0.45 mm2, take about 300 um of width at 60% density.
+* The east strip, about 200 um wide, holds the egress collection, the skid FIFO and the output
+  register beside the egress pins. Two banks' flush data (260 wires) cross its middle and need
+  about 125 um at half the tracks, and the egress cells take about 65 um between the two channel
+  mouths.
+
+The macros block Metal1 to Metal4, so only Metal5 crosses them, and all vertical wiring stays in
+the strips.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Ports
+     - Side
+     - Order
+   * - ing0\_ to ing3\_
+     - west
+     - port 0 at the north end, 596 pins
+   * - egr\_
+     - east
+     - 147 pins, between the two channel centres
+   * - cfg\_, cfg_irq, clk_cfg, rst_cfg_n
+     - north
+     - along the west strip, above the context table
+   * - clk_core, rst_core_n, scan\_
+     - south
+     - along the west strip
+
+Routing layers
+--------------
+
+Signals use Metal1 to Metal5. TopMetal1 carries the block's supply straps and no signal.
+Nothing is drawn on TopMetal2, which belongs to the chip's power.
+
+Power grid
+----------
+
+* Metal1 rails along the standard-cell rows.
+* TopMetal1 vertical straps, which are the block's supply pins.
+* Metal5 straps over each macro that cross its Metal4 VDD!, VDDARRAY! and VSS! pins. A macro's
+  VDD! pins cover only the 47 um band at its pin edge, so at least one Metal5 strap of each net
+  runs inside that band.
+
+Static IR drop is at most 3% on each rail at the workload's power, fed at the TopMetal1 pins. In
+a hierarchy the limit is shared out between the levels, because their drops add. The chip's share
+is in the integration notes.
+
+Clock tree
+==========
+
+* One clk_core tree with leaf clusters of at most 8, which is the Liberty fanout limit and binds
+  the tree as well.
+* The 32 macro clock pins hang on their own short branch, built to arrive about 0.85 ns before the
+  register clock at the slow corner.
+* The tree is frozen for the ECO revision.
+
+The early macro clock gives the read path margin and covers the macros' large hold times on B_DIN
+and the addresses (1.04 and 0.97 ns at the slow corner with real slews). The offset is sized for
+hold under 5% OCV, where the register branch ``R`` counts early and the macro branch ``M`` late.
+The effective offset is ``0.95 R - 1.05 M``. The plan's first target of 0.7 ns fails there (Design
+review, row D8). With ``R`` at 1.5 ns and ``M`` at 0.8 ns it is 0.585 ns, and B_DIN hold comes to
+0.585 + 0.44 (clock to Q) - 1.04 - 0.05 (hold uncertainty) = -0.07 ns, which would put hold cells
+on all 512 B_DIN pins. With the offset at 0.85 ns (``R`` at 1.65 ns) the effective offset is
+0.73 ns and the hold slack about +0.08 ns. The macro inputs still keep about 7 ns of setup at
+107 MHz. At the fast corner the offset shrinks to about 0.3 ns against 0.38 ns of DIN hold, so a
+few hold cells may remain there.
+
+The first clock-tree run reports the offset and the hold slack on B_DIN, B_ADDR and A_ADDR at both
+corners. It has not run yet.
+
+Timing budget
+=============
+
+Read path
+---------
+
+At the slow corner the clock-to-DOUT of the macro is 7.41 to 7.55 ns, or about 7.9 ns with the 5%
+derate. With 3% uncertainty, the setup of the capture flop and no early macro clock, the read path
+has about 1.3 ns of slack at 103 MHz and 0.9 ns at 107 MHz. So the capture flop sits at the DOUT
+pins with no logic in between. The early macro clock adds its effective offset, about 0.7 ns, to
+both.
+
+The crossbar wire from the op register at mid-height of the west strip to the bank input registers
+runs up to 3 mm. A buffered wire costs about 1 ns there, and that path has a cycle of its own (E2
+to E3).
+
+Ports
+-----
+
+Port delays count from the mean clock arrival at the block's registers. Setup uncertainty is 3% of
+each period and hold uncertainty 50 ps, with the 150 ps port skew added between the two clocks.
+Cells and nets carry 5% derates, early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget
+     - Share
+     - 103 MHz
+     - 107 MHz
+   * - ingress inputs, egr_tready
+     - 45% of the core period
+     - 4.369 ns
+     - 4.206 ns
+   * - ingN_tready, egress outputs
+     - 40% of the core period
+     - 3.884 ns
+     - 3.738 ns
+   * - AXI4-Lite inputs and outputs, cfg_irq
+     - 50% of the clk_cfg period
+     - 9.709 ns
+     - 9.346 ns
+   * - setup uncertainty, clk_core
+     - 3%
+     - 0.291 ns
+     - 0.280 ns
+   * - setup uncertainty, clk_cfg
+     - 3%
+     - 0.583 ns
+     - 0.561 ns
+
+Ingress inputs go straight into the input registers at the west pins, and egress outputs come
+straight from the output register at the east pins. All outputs are driven from flops.
+
+ECO margin
+----------
+
+The ECO to 107 MHz may change at most 3% of the standard-cell instances and nothing in the clock
+tree. A register-to-register path loses the period difference less the smaller uncertainty,
+0.363 - 0.011 = 0.352 ns, and a port path loses less, because its budget scales with the period.
+The base flow therefore repairs setup with a margin of 0.4 ns, so that most paths already meet
+107 MHz when the base is signed off at 103 MHz, and the ECO only has the remainder to mend.
+
+Size
+====
+
+The requirement counts placed cells, so the estimate does too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 30
+
+   * - Unit
+     - Flops
+     - Placed cells, estimate
+   * - ingress, 4 x 4 x 147
+     - 2,400
+     - 5,000
+   * - scheduler and crossbar
+     - 800
+     - 6,000
+   * - bank pipelines, 4 x about 1,070
+     - 4,300
+     - 10,500
+   * - context table, 16 x about 97
+     - 1,550
+     - 6,500
+   * - egress
+     - 700
+     - 2,000
+   * - register interface
+     - 250
+     - 1,500
+   * - tie cells, shared by neighbouring macro pins
+     -
+     - 600
+   * - repeaters on the crossbar and egress wires
+     -
+     - 2,500
+   * - clock tree, scan_en and reset trees at fanout 8
+     -
+     - 3,500
+   * - total
+     - 10,000
+     - 38,000
+
+At depth 4 the plan sits about 20% above the requirement's estimate of 31,000 before any sizing.
+Each step of INGRESS_DEPTH moves about 600 flops and 1,300 cells. The trial placement (after
+repair_design, with the tree's buffers estimated) picks the depth nearest 31,000 placed cells. By
+the estimate even depth 2 stays above it (about 35,400), so depth 2 is the likely choice. If so,
+the count is reported with this breakdown, the planned size is corrected, and no function is cut
+to reach it. The sustained fold rate is then restated for the depth chosen.
+
+Protocol models
+===============
+
+The slot protocol and the bank pipeline are model-checked in Murphi with rumur, at the smallest
+sizes at which requests collide. ``make model`` runs both outside CI, compiling the checker's C
+with ``-O2 -mcx16``. A model that runs past five minutes is cut down, and this section then says
+what it leaves out.
+
+* ``model/slot_lifecycle.m`` models the slot protocol as messages: OPEN, FREE and ABORT from
+  firmware, page starts, beats and ends from several ports, the start check with its same-cycle
+  resolution, failures, the kill, the abort drain, completion, flush and egress. A message that a
+  state does not expect is an error. It checks that a slot never holds beats of two stripes, that a
+  flushed stripe's parity is the XOR of its members' beats and no others, that a first member's
+  beat issues before any other member's beat at that offset, and that nothing deadlocks while the
+  sender keeps the start-order rule.
+* ``model/bank_pipeline.m`` models one bank cycle by cycle, with the op register, the bank input
+  register, the read and capture stages, the result register and both history registers, the
+  forwarding compare and read suppression, write-through, the merge with the first-member issue
+  count, the round-robin and the flush reservation, and only the stalls and bypasses stated here.
+  It checks that every written word is the XOR of all beats issued to it, that port A never reads
+  the address that port B writes at the same edge, that a flush read never meets a granted fold,
+  and that no head waits without bound.
+
+The models have not been run as part of the build yet, so no findings are entered. Each
+counterexample they find becomes a bench case.
+
+ECO revision
+============
+
+The next stepping runs the core at 107 MHz (9.346 ns, clk_cfg 18.692 ns), 3.9% up, with the same
+budget percentages. The revision is made by timing ECO rounds, each a script on the routed base
+database.
+
+* The macros, the pins, the power grid and the clock tree are frozen.
+* The logic does not change, and the ECO netlist is proved equivalent to the frozen RTL.
+* At most 3% of the standard-cell instances may be resized, added or moved, counted against the
+  base's final instance count (about 1,100 at the planned 38,000 cells).
+* The revision has its own sign-off configuration, with the same limits, a ``[frozen]`` table and
+  its own targets.
+
+The ECO margin of the base flow is derived under Timing budget.
