@@ -1,0 +1,63 @@
+# Corvus-RPE build: RTL checks, bench, protocol models, flow stages and sign-off.
+
+SHELL := /bin/bash
+TOP := corvus_rpe
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+THREADS ?= 4
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint bench mutants coverage early ci signoff clean
+
+all: place
+
+# RTL CHECKS
+# The kit cell is a Liberty cell without a Verilog model that Verilator can read, so lint gets
+# a port-only stand-in written into the build folder.
+$(BUILD)/lint/cells.v:
+	mkdir -p $(@D)
+	printf 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);\n  assign GCLK = CLK;\nendmodule\n' > $@
+
+# The kit's SRAM model is read for its ports only; its own style warnings are not ours.
+$(BUILD)/lint/kit.vlt:
+	mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "$(SRAM_VERILOG)/*"\nlint_off -file "*/lint/cells.v"\n' > $@
+
+lint: $(BUILD)/lint/cells.v $(BUILD)/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module $(TOP) -DFUNCTIONAL \
+	  $(BUILD)/lint/kit.vlt $(SRAM_VERILOG)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	  $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(BUILD)/lint/cells.v $(RTL)
+
+# BENCH
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+
+-include model/model.mk
+include flow/flow.mk
+
+# CONSTRAINTS ON THE PLACED DATABASE
+early: $(BUILD)/$(TOP)/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/place.odb --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) bench
+	$(MAKE) mutants
+	$(MAKE) ci-place THREADS=$(THREADS)
+	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/ci/gpl.odb --out $(BUILD)/signoff/early
+	$(MAKE) check-placement
+
+# SIGN-OFF
+signoff:
+	signoff run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/*
