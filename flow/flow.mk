@@ -105,3 +105,75 @@ check-placement: $(CHECK_DB)
 	done
 	CHECK_DB=$(CHECK_DB) START_DB=$(PDN_DB) CHECK_SETTINGS=flow/config.mk \
 	  openroad -exit -no_init scripts/check_placement.tcl
+
+# CLOCK TREE
+# The register tree and the early macro branch are built in two sessions, with the tree alone in
+# between.
+CTS_TREE_DB = $(FLOW_BUILD)/cts_tree.odb
+CTS_DB = $(FLOW_BUILD)/cts.odb
+STAGE_SCRIPTS = flow/load.tcl flow/stage_report.tcl
+
+.PHONY: cts
+cts: $(CTS_DB)
+
+$(CTS_TREE_DB) $(CTS_DB): export SCAN_INPUTS_FREE = 1
+$(CTS_TREE_DB) $(CTS_DB): export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+$(CTS_TREE_DB) $(CTS_DB): export CTS_ROOT_BUF = sg13g2_buf_16
+$(CTS_TREE_DB) $(CTS_DB): export CTS_CLUSTER_SIZE = 8
+$(CTS_TREE_DB) $(CTS_DB): export CTS_BUF_DISTANCE = 400
+$(CTS_DB): export HOLD_SLACK_MARGIN = 0.03
+
+$(CTS_TREE_DB): $(PLACE_DB) $(call stamp,cts_tree,flow/config.mk flow/cts.tcl flow/load.tcl $(CONSTRAINTS))
+	rm -f $@
+	$(call run_stage,$<,$@,flow/cts.tcl)
+	$(call no_unmatched_names,$@)
+
+$(CTS_DB): $(CTS_TREE_DB) $(call stamp,cts,flow/config.mk flow/cts_branch.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@
+	$(call run_stage,$<,$@,flow/cts_branch.tcl)
+	$(call no_unmatched_names,$@)
+
+# GLOBAL ROUTE AND ANTENNAS
+GRT_DB = $(FLOW_BUILD)/grt.odb
+
+.PHONY: grt
+grt: $(GRT_DB)
+
+$(GRT_DB): export SCAN_INPUTS_FREE = 1
+$(GRT_DB): $(CTS_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@
+	$(call run_stage,$<,$@,flow/grt.tcl)
+	$(call no_unmatched_names,$@)
+
+# DETAILED ROUTE
+ROUTE_DB = $(FLOW_BUILD)/route.odb
+ROUTE_SPEF = $(FLOW_BUILD)/route.spef
+
+.PHONY: route
+route: $(ROUTE_DB)
+
+$(ROUTE_DB): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(ROUTE_DB): $(GRT_DB) $(call stamp,route,flow/config.mk flow/route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@ $(ROUTE_SPEF)
+	$(call run_stage,$<,$@,flow/route.tcl)
+	$(call no_unmatched_names,$@)
+
+# FILL, NETLIST AND GDS
+FINAL_DB = $(FLOW_BUILD)/final.odb
+FINAL_NETLIST = $(FLOW_BUILD)/final.v
+FINAL_GDS = $(FLOW_BUILD)/final.gds
+
+.PHONY: final
+final: $(FINAL_GDS)
+
+$(FINAL_NETLIST) $(FINAL_GDS): $(FINAL_DB)
+
+# The SRAM library holds empty placeholder cells, which the stream may leave empty.
+$(FINAL_DB): export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+$(FINAL_DB): export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(FINAL_DB): export ROUTE_SPEF := $(ROUTE_SPEF)
+$(FINAL_DB): $(ROUTE_DB) $(call stamp,final,flow/config.mk flow/finish.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@ $(FINAL_NETLIST) $(FINAL_GDS)
+	$(call run_stage,$<,$@,flow/finish.tcl)
+	$(call no_unmatched_names,$@)
+	test -f $(FINAL_GDS)

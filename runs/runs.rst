@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. All runs are at 103 MHz (9.709 ns), func
+mode, slow corner (1.08 V, 125 C), 5% OCV and 3% setup uncertainty, with scan flops and clock gates
+in and ideal clocks. Slack at placement uses placement parasitics. Hold, overflow and DRC are not
+measured before the clock tree and routing, so those columns read "not run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - depth
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - placed cells
+     - cell area (um2)
+     - result
+   * - r01
+     - 4
+     - placement
+     - -0.533
+     - -42.678
+     - not run
+     - not run
+     - not run
+     - 53,947
+     - not recorded
+     - start check path too long
+   * - r02
+     - 4
+     - placement
+     - +0.234
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 52,079
+     - 1,019,667
+     - chains of 761 flops, over 700
+   * - r03
+     - 2
+     - placement
+     - +0.157
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 48,250
+     - 926,569
+     - trial placement met
+
+Cell area is the netlist that enters placement (scan flops in, synthesis buffers removed), as the
+utilization definition of the specification counts it. Each run has a record beside this file.
