@@ -7,10 +7,12 @@ working concrete cases through it by hand: area and pin counts against the floor
 across boundaries and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept, and the plan was corrected for each of
 them. Rows D1 to D10 are those findings. Rows S1 to S6 are cases from a second review of the
-plan. Each showed a fault of the plan, and the specification settles it.
+plan. Each showed a fault of the plan, and the specification settles it. Rows M1 to M3 come from
+the protocol models.
 
-The last column names the bench run, the flow run or the check that covers each row. None of
-these runs has been made yet.
+The last column names the bench run, the flow run, the model or the check that covers each row.
+The trial placements (r01 to r03), the bench's workload and narrow runs and both protocol models
+have run. The clock-tree, routing and sign-off runs have not.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +101,8 @@ these runs has been made yet.
      - The size table counts placed cells (about 38,000 at depth 4), the depth is chosen at trial
        placement, the chain cap is 700, and a count that stays above the estimate at depth 2 is
        reported with its breakdown.
-     - trial placement
+     - trial placements r02 and r03 (48,250 placed cells at depth 2, reported by unit in the
+       specification)
    * - D10
      - The throughput claim rests on an unstated workload. The fold rate cannot exceed the mean
        stripe width times the egress rate, so stripes of two members give about two beats per
@@ -107,7 +110,7 @@ these runs has been made yet.
      - medium
      - The workload is defined: stripes of 4 to 32 members, slots at random among the open ones,
        all ports busy, the start-order rule kept and egr_tready high.
-     - workload (fold_rate), narrow
+     - workload (fold_rate 3.864 at depth 2 on the RTL), narrow (3.487)
    * - S1
      - A port pauses inside a page of an OPEN slot, the slot drains and is aborted, and firmware
        reopens it for a new stripe that includes the same die. The paused page resumes with
@@ -159,5 +162,27 @@ these runs has been made yet.
      - The slot goes to FAILED whenever an admitted page fails a check, whether or not any of its
        beats has been folded.
      - malformed
-
-The protocol models' findings are entered in this table when the models have run.
+   * - M1
+     - Firmware opens slot 1 and the sender starts the stripe's first-member page without waiting
+       for the write response. If its first beat is accepted at the edge at which the OPEN takes
+       effect, the page is admitted. One edge earlier it is refused, and the stripe cannot
+       complete. The ports give the sender no way to tell the two apart.
+     - medium
+     - The interface requires the sender to start a stripe's pages only after the write response
+       of its OPEN, beside the start-order rule.
+     - slot_lifecycle model
+   * - M2
+     - A one-die stripe's only member page arrives without the first flag. With neither the
+       sender's start-order rule nor the start check, it is admitted, its beats are held by the
+       first-member ordering for good, and its port stops.
+     - high
+     - None needed. The start check refuses such a page, and with only the sender's rule dropped
+       nothing hangs.
+     - slot_lifecycle model, with both rules (passes) and without them (deadlock)
+   * - M3
+     - With three ports on one bank, a head that may issue loses to two other words and then to a
+       flush read, so it waits 3 cycles, not 2.
+     - low
+     - None needed. The interface bounds the wait by grants to other heads, flush reads not
+       counted, which gives 4 cycles with four ports (derived, not checked).
+     - bank_pipeline model (bound 3 passes, bound 2 fails)

@@ -52,10 +52,16 @@ together with rst_cfg_n, because a cfg reset loses the response of a transfer in
 Senders
 =======
 
-The units that feed the ingress ports must keep the start-order rule. The first beat of a
-stripe's first-member page is accepted no later than the first beat of any other member page of
-the stripe. A page that breaks it is refused and counted, so the stripe cannot complete and must
-be aborted. Firmware opens the slot before the first page of a stripe starts.
+The units that feed the ingress ports must keep two rules.
+
+* The start-order rule. The first beat of a stripe's first-member page is accepted no later than
+  the first beat of any other member page of the stripe.
+* The OPEN rule. No page of a stripe starts before firmware has received the write response of the
+  OPEN command for its slot. A first beat accepted one edge before the OPEN takes effect is still
+  checked against the FREE slot, and that edge cannot be seen at the ports.
+
+A page that breaks either rule is refused and counted, so the stripe cannot complete and must be
+aborted.
 
 Port budgets
 ============
@@ -87,6 +93,13 @@ Inputs are driven by sg13g2_buf_4, and outputs are loaded with 20 fF.
 
 The chip's logic and wires outside the block must fit within these budgets. All outputs come
 straight from flops.
+
+Outline
+=======
+
+The trial placement (r03) has a core of 3715.20 by 2475.90 um at INGRESS_DEPTH 2, with 48,250
+placed cells and the sixteen macros. These are the trial's figures. The outline is fixed at RTL
+freeze, which has not been declared, so the chip floorplan must treat them as provisional.
 
 Pins and layers
 ===============
@@ -144,13 +157,15 @@ Scan
 
 In functional mode scan_en and scan_mode must be held at 0. In shift mode both are 1 and both
 clocks run at 40 ns. The SRAM macros are not in the chains, and their BIST inputs are tied
-inactive. The chain lengths are not measured yet.
+inactive. At the trial placement (r03) the longest clk_core chain holds 680 flops and the clk_cfg
+chain 92.
 
 Hand-off views
 ==============
 
-The Makefile builds all hand-off views from a clean checkout with the installed tools, for both
-revisions. None of them is committed.
+The hand-off views are listed below. The Makefile does not build them yet, and none exists now.
+The block is placed, and the clock tree and routing are being run. The ECO revision has not been
+started. No view is committed.
 
 .. list-table::
    :header-rows: 1

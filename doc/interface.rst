@@ -263,7 +263,13 @@ first flag set.
 The sender must keep the start-order rule. The first beat of a stripe's first-member page must be
 accepted no later than the first beat of any other member page of that stripe, where the same
 cycle on another port counts as no later. A page that breaks the rule is refused, counted and
-flagged (see Malformed pages). The slot must be OPEN before the first page of the stripe starts.
+flagged (see Malformed pages).
+
+The sender must also start a stripe's pages only after the write response of the OPEN command
+for its slot. A page whose first beat is accepted at the edge at which the OPEN takes effect, or
+later, is admitted to the new stripe. One accepted an edge earlier is refused, because its start
+check still sees the slot FREE. That edge cannot be seen at the ports, but the write response is
+given after it.
 
 Egress stream
 =============
@@ -468,8 +474,9 @@ One bank from several ports
 
 Heads on one bank with different words are granted one per cycle, round-robin, and a merged group
 counts as one request. The order among them is free. A waiting head is granted before its bank
-has been granted three times to other heads, flush reads not counted. Beats of one port issue in
-the order in which the port accepted them.
+has been granted three times to other heads, flush reads not counted. A head that may issue
+therefore waits at most four cycles, one of them for a flush read. Beats of one port issue in the
+order in which the port accepted them.
 
 Flush read against fold
 -----------------------
@@ -574,7 +581,9 @@ been folded, and only if the slot is still OPEN.
 
 When a slot enters FAILED, each other port that is inside an admitted page of that slot discards
 the rest of the page through TLAST, counts it once in DROP_COUNT_p and sets its page-killed bit.
-The port keeps discarding that page even if the slot has been freed and reopened meanwhile.
+The kill acts in the cycle after the slot entered FAILED, and it also discards the beat that the
+port accepted at that edge. The port keeps discarding that page even if the slot has been freed
+and reopened meanwhile.
 
 ABORT with paused or held pages
 -------------------------------
@@ -600,10 +609,11 @@ A command is judged against the slot's state before the edge at which it execute
 * ABORT in the cycle of the completion compare is refused, and the slot goes to FLUSH.
 * OPEN in the cycle in which the slot drains to FREE is refused, because the slot is still FAILED.
 * FREE in the cycle of the last egress beat is refused, because the slot is still in FLUSH.
-* A page start in the cycle of the OPEN that opens its slot is refused, because the slot is still
-  FREE.
-* A page start admitted in the cycle of an ABORT of its slot is killed at once. Its beats are
-  discarded, and any that reached the queue are dropped at the head.
+* A page whose first beat is accepted one edge before the OPEN of its slot takes effect is
+  refused (see Pages).
+* A start check sees the slot as it was at the start of the cycle. A page admitted in the cycle in
+  which its slot enters FAILED, by an ABORT or by another page's failure, is therefore killed in
+  the next cycle. Its beats are discarded, and any that reached the queue are dropped at the head.
 
 Resets
 ------
@@ -649,6 +659,11 @@ The minimum lengths, with both clocks running, are as follows.
   clk_cfg edges after the pin falls, which drops the request, and the core drops its
   acknowledgement at its next edge, half a clk_cfg cycle later. By the fourth cycle both are low,
   so rpe_cfg leaves reset with the handshake idle and no request is lost or executed twice.
+
+These lengths are the specified minimums, and they are conservative. The synchronizers alone
+need two cycles of each clock for one clean sample. A flop holds the core notice from the early
+tap until the core logic is in reset, so a core reset pulse that is shorter than the three hold
+stages still keeps the AXI4-Lite slave from accepting a transfer while the core is in reset.
 
 Access in the first cycle after a reset
 ---------------------------------------

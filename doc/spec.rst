@@ -30,7 +30,7 @@ Data moves from the west edge to the east edge.
    * - ingress port, one per port
      - ``rpe_ingress``
      - input register at the pins, page checks, admission request, queue of INGRESS_DEPTH
-       entries (default 4, range 2 to 6)
+       entries (2, accepted range 2 to 6)
    * - bank scheduler
      - ``rpe_sched``
      - same-word merge, first-member issue counts, round-robin bank arbitration, flush
@@ -152,7 +152,9 @@ Merge and arbitration
 * The op carries ``die_mask[31:0]``, the dies whose page ends in it, so two to four last beats
   merged into one write complete all their pages.
 * Heads on one bank with different words are arbitrated round-robin, and a merged group is one
-  request that wins or waits as a whole. The losers wait at their heads.
+  request that wins or waits as a whole. The losers wait at their heads. The pointer moves past
+  the port whose turn won, so a waiting head on a bank is granted before the bank has been
+  granted to each other port once.
 * A head of a FAILED slot is popped without an op in any cycle, whatever its bank.
 * A bank that is reserved for a flush read in a cycle grants no head in that cycle.
 
@@ -313,6 +315,17 @@ first member.
 Starts on different slots do not interact. The architecture plan resolved all starts in plain
 port order, which refused a member page on a lower port than its first member in the same cycle.
 
+The start check sees each slot as it was at the start of the cycle. A start whose first beat
+also fails a page check (an offset other than 0, or TLAST) is a refused start and changes no slot
+state.
+
+The accepted starts are registered at the edge that ends the check and are written into the
+started mask and the first-member flag one edge later. In the next cycle each start is also
+compared with the four registered starts, so it sees them as if the masks were already written.
+The first trial placement failed by -0.533 ns on the path from a port's start request through the
+512-to-1 lookup and the same-cycle resolution into the mask update (r01), and this split takes
+the update out of that cycle. The verdicts at the ports are the same as before.
+
 Failure and kill
 ----------------
 
@@ -324,7 +337,10 @@ Failure and kill
   and that made the outcome depend on how long the page's first beats took to reach the bank.
 * When a slot enters FAILED, for any reason including ABORT, ``rpe_context`` broadcasts
   ``slot_kill``. Each port inside an admitted page of that slot then discards the rest of the
-  page through TLAST, whatever state the slot has later.
+  page through TLAST, whatever state the slot has later. The kill acts in the cycle after the
+  slot entered FAILED, and it also discards the beat that the input register holds in that cycle.
+* A page admitted in the cycle in which its slot enters FAILED, by ABORT or by another page's
+  failure, was checked against the slot as it was before, so it is killed in the next cycle.
 * Beats of the slot that are already queued are popped at the head without an op. Beats already
   in an op register or a bank pipeline finish their write. This is harmless, because FREE waits
   for them and the next stripe's first member writes through.
@@ -442,15 +458,37 @@ The testbench's workload run prints two figures.
 * ``egress_rate``: the lowest, over the run's flushes, of beats sent per cycle with egr_tready
   high, from a flush's first beat to its TLAST. The requirement is 1.0.
 
-We expect about 3.5 beats per cycle at INGRESS_DEPTH 4. This is the architecture plan's
-estimate. The bench has not run yet, so nothing is measured.
+The bench measured these figures on the RTL. The runs on the synthesized and the final netlists
+have not been made yet.
 
-**Measured in run workload at INGRESS_DEPTH 4: fold_rate to be measured, egress_rate to be
-measured.**
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
 
-The figure is restated for the depth that the trial placement picks, on the synthesized and the
-final netlists. The narrow run (stripes of four members) reports its fold rate separately, and that
-is not measured yet either.
+   * - Run
+     - INGRESS_DEPTH
+     - fold_rate
+     - egress_rate
+     - Requirement
+   * - workload
+     - 2
+     - 3.864
+     - 1.000
+     - 3.0 and 1.0
+   * - narrow (stripes of four members)
+     - 2
+     - 3.487
+     - not recorded
+     - none
+   * - workload
+     - 4
+     - 3.851
+     - not recorded
+     - 3.0 and 1.0
+
+The block is built at depth 2 (see Size). On the workload the two depths are within 0.02 beats
+per cycle of each other, so the shallower queues cost no throughput. The architecture plan
+expected about 3.5 at depth 4.
 
 Clocks, resets and modes
 ========================
@@ -510,13 +548,19 @@ reset pins, which recovery and removal checks time. scan_mode bypasses the chain
   stage gives ``core_notice``, which is high while the early tap or the core reset is low. It leads
   the core logic into reset by three clk_core cycles, one clk_cfg cycle and one more, and falls
   only once the core logic is out of reset.
+* A flop sets on the early tap and holds the notice until the core logic is in reset. A reset
+  pulse shorter than the three hold stages would otherwise let the early tap rise again before the
+  core logic enters reset, and the AXI4-Lite slave could then accept a transfer while the core is
+  in reset.
 * ``rpe_cfg`` registers ``core_notice``. While it is high, awready, wready and arready are low,
   and a transfer already accepted completes with SLVERR (read data 0).
 * While the core logic is in reset, all ingN_tready outputs and egr_tvalid are low.
 * The cfg reset passes two synchronizing stages. During a cfg reset the core keeps folding and
   flushing, interrupt causes stay pending in the core, and cfg_irq is low.
 
-The minimum length of each reset is derived in the interface document, section Resets.
+The minimum length of each reset is derived in the interface document, section Resets. The
+minimums are conservative, because the synchronizers need only two cycles of each clock for one
+clean sample.
 
 Scan
 ----
@@ -533,11 +577,14 @@ ports scan_in[15:0] and scan_out[15:0], scan_en and scan_mode.
 * No chain ends on a synchronizer's first stage.
 * Shift runs at 25 MHz (40 ns) on both clocks.
 
-The chain count follows from the flop count. The plan counts about 10,000 clk_core flops, which
-over 15 chains gives about 670 each, inside the cap of 700 with 5% to spare. The clk_cfg flops of
-``rpe_cfg``, a small part of the register interface's 250, fit on the sixteenth chain. If the
-clk_core count passes 10,500 (15 times 700), the cap cannot be held with 16 scan ports, and the
-count is reported with the size.
+The chain count follows from the flop count. Fifteen chains of 700 hold 10,500 clk_core flops.
+
+* At INGRESS_DEPTH 4 the netlist has 11,405 clk_core flops, which needs 761 a chain (r02).
+* Each step of INGRESS_DEPTH moves 4 x 147 = 588 flops, so depth 3 would still have about 10,800.
+* At depth 2 the netlist has 10,197 clk_core flops, and the longest chain holds 680 (r03).
+* The clk_cfg chain holds 92 flops (r03).
+
+The chain cap therefore fixes INGRESS_DEPTH at 2.
 
 Floorplan
 =========
@@ -549,10 +596,13 @@ Utilization is counted as the tools count it, as the standard-cell area of the n
 enters placement (with scan flops, before repair and the clock tree) plus the macro area, over
 the core area. The outline is a rectangle near 3:2 at 56% starting utilization.
 
-The sixteen macros are 685.49 by 385.37 um each, 4.227 mm2 together. The plan estimates 0.9 mm2 of
-cells, so the core is (0.9 + 4.227) / 0.56 = 9.15 mm2, or 3.71 by 2.47 mm at 3:2. These are the
-plan's figures. The outline is fixed from the measured cell area at RTL freeze and then joins the
-sign-off limits.
+The sixteen macros are 685.49 by 385.37 um each, 4.227 mm2 together. The plan estimated 0.9 mm2
+of cells, so the core is (0.9 + 4.227) / 0.56 = 9.15 mm2, or 3.71 by 2.47 mm at 3:2.
+
+The trial placement at INGRESS_DEPTH 2 (r03) has 0.927 mm2 of cells and a core of 3715.20 by
+2475.90 um. That is 56.02% by the definition above, and 56.95% after placement. These are the
+trial's figures. The outline is fixed from the measured cell area at RTL freeze, which has not
+been declared, and it then joins the sign-off limits.
 
 Bank rows
 ---------
@@ -597,9 +647,9 @@ and banks 2 and 3 through the lower one, and each channel carries its two banks'
 Channels and strips
 -------------------
 
-The four rows take 1541 um of the 2470 um core height, which leaves 929 um. The back-to-back gap
-needs only the two halos (40 um), and the rest, 889 um, is split between the two channels, about
-444 um each including their halos.
+The four rows take 1541.48 um of the 2475.90 um core height in the trial outline (r03), which
+leaves 934.42 um. The back-to-back gap needs only the two halos (40 um), and the rest is split
+between the two channels, 447.21 um each including their halos.
 
 The channels are wider than their wiring needs. A channel carries two banks' ops from the west
 (128 data bits and about 50 control bits each) and two banks' flush data east (130 bits each),
@@ -608,19 +658,20 @@ tracks these need about 260 um. Two bank pipelines, about 5,300 placed cells or 
 fill about 50 um of the channel at full density. The outline is set by the 56% target, and the
 surplus in the channels eases the crossbar at high utilization.
 
-The 904 um left beside the rows form two strips. Their widths follow from the vertical wiring,
-since Metal2 and Metal4 give 4.2 vertical tracks per um, and from the cells that each strip holds.
-The sums below are on the safe side, because wires also pass over cells.
+The 913.24 um left beside the rows in the trial outline form two strips. The floorplan shares
+this width between them in proportion to the cells that each holds, which gives 800.16 um west
+and 113.08 um east (r03). Metal2 and Metal4 give 4.2 vertical tracks per um for the wiring that
+crosses them.
 
-* The west strip, about 700 um wide, holds the ingress queues beside their pins, the scheduler and
-  crossbar at mid-height between the two channel mouths, and the context table toward the
-  north-west corner below the AXI4-Lite pins. About 700 wires cross its middle (two queue heads of
-  150 bits and two bank feeds of 178 bits), which need about 340 um at half the tracks. Its
-  19,000 or so placed cells, about 0.45 mm2, take about 300 um of width at 60% density.
-* The east strip, about 200 um wide, holds the egress collection, the skid FIFO and the output
-  register beside the egress pins. Two banks' flush data (260 wires) cross its middle and need
-  about 125 um at half the tracks, and the egress cells take about 65 um between the two channel
-  mouths.
+* The west strip holds the ingress queues beside their pins, the scheduler and crossbar at
+  mid-height between the two channel mouths, and the context table toward the north-west corner
+  below the AXI4-Lite pins. About 700 wires cross its middle (two queue heads of 150 bits and two
+  bank feeds of 178 bits), which need about 340 um at half the tracks. Its units hold about
+  31,700 placed cells (r03), against the plan's 19,000.
+* The east strip holds the egress collection, the skid FIFO and the output register beside the
+  egress pins. Two banks' flush data (260 wires) cross its middle. At 113.08 um they take 55% of
+  its vertical tracks, more than the half assumed for the other sums, and routing has to confirm
+  it.
 
 The macros block Metal1 to Metal4, so only Metal5 crosses them, and all vertical wiring stays in
 the strips.
@@ -688,7 +739,7 @@ on all 512 B_DIN pins. With the offset at 0.85 ns (``R`` at 1.65 ns) the effecti
 few hold cells may remain there.
 
 The first clock-tree run reports the offset and the hold slack on B_DIN, B_ADDR and A_ADDR at both
-corners. It has not run yet.
+corners. No clock-tree run is recorded yet.
 
 Timing budget
 =============
@@ -754,6 +805,10 @@ tree. A register-to-register path loses the period difference less the smaller u
 The base flow therefore repairs setup with a margin of 0.4 ns, so that most paths already meet
 107 MHz when the base is signed off at 103 MHz, and the ECO only has the remainder to mend.
 
+The trial placement (r03) meets 103 MHz with a WNS of +0.157 ns and a TNS of 0 at the slow corner
+with ideal clocks. It does not reach the margin yet. 535 endpoints are under 0.4 ns, and the worst
+of them is the OPEN command's copy of the staged mask into the context table.
+
 Size
 ====
 
@@ -797,20 +852,84 @@ The requirement counts placed cells, so the estimate does too.
      - 10,000
      - 38,000
 
-At depth 4 the plan sits about 20% above the requirement's estimate of 31,000 before any sizing.
-Each step of INGRESS_DEPTH moves about 600 flops and 1,300 cells. The trial placement (after
-repair_design, with the tree's buffers estimated) picks the depth nearest 31,000 placed cells. By
-the estimate even depth 2 stays above it (about 35,400), so depth 2 is the likely choice. If so,
-the count is reported with this breakdown, the planned size is corrected, and no function is cut
-to reach it. The sustained fold rate is then restated for the depth chosen.
+At depth 4 the plan sat about 20% above the requirement's estimate of 31,000 before any sizing,
+and the trial placement was to pick the depth nearest 31,000 placed cells.
+
+INGRESS_DEPTH is 2. It is the depth nearest 31,000 placed cells, and the only one at which the
+clk_core flops fit the scan chains (see Scan). Synthesis gave 44,905 cells at depth 4 (r02) and
+42,139 at depth 2 (r03), and placement 52,079 and 48,250. One step of depth is therefore about
+1,900 placed cells, rather than the plan's 1,300.
+
+The placed count at depth 2 stays 56% above the estimate. The table gives it by unit, after
+placement and repair and before the clock tree (r03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - Placed cells, r03
+     - Plan, depth 4
+   * - ingress, 4 ports
+     - about 1,050 each
+     - 5,000
+   * - scheduler (``u_sched``)
+     - 2,822
+     - 6,000 with the crossbar
+   * - crossbar (``u_xbar``)
+     - 6,658
+     -
+   * - bank pipelines (``u_bank`` 0 to 3)
+     - 2,549, 2,493, 2,435, 2,505
+     - 10,500
+   * - context table (``u_context``)
+     - 14,634
+     - 6,500
+   * - egress (``u_egress``)
+     - 3,242
+     - 2,000
+   * - register interface (``u_regs``, ``u_cfg``)
+     - 3,132 and 246
+     - 1,500
+   * - top-level ties and buffers
+     - 3,303
+     - 3,100 with the repeaters
+   * - clock tree
+     - not built yet
+     - 3,500 with the scan_en and reset trees
+   * - total
+     - 48,250
+     - 38,000
+
+The context table is the main excess, at more than twice the plan's 6,500. The planned size is
+corrected to the measured count, and no function was cut to reach the estimate. The sustained
+fold rate is restated for depth 2 under Throughput.
 
 Protocol models
 ===============
 
 The slot protocol and the bank pipeline are model-checked in Murphi with rumur, at the smallest
 sizes at which requests collide. ``make model`` runs both outside CI, compiling the checker's C
-with ``-O2 -mcx16``. A model that runs past five minutes is cut down, and this section then says
-what it leaves out.
+with ``-O2 -mcx16``. A model that runs past five minutes is cut down, and this section says what
+it leaves out. Both models pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 16 16
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - slot_lifecycle
+     - 2 ports, 2 slots, 2 dies, pages of 2 beats, queues of 2 entries, 4 page starts and 2 OPENs
+       in a run
+     - 18,507,560
+     - about 110 s
+   * - bank_pipeline
+     - 1 bank, 3 ports, 2 slots of 2 words each
+     - 5,282,054
+     - 130 to 160 s
 
 * ``model/slot_lifecycle.m`` models the slot protocol as messages: OPEN, FREE and ABORT from
   firmware, page starts, beats and ends from several ports, the start check with its same-cycle
@@ -825,10 +944,42 @@ what it leaves out.
   count, the round-robin and the flush reservation, and only the stalls and bypasses stated here.
   It checks that every written word is the XOR of all beats issued to it, that port A never reads
   the address that port B writes at the same edge, that a flush read never meets a granted fold,
-  and that no head waits without bound.
+  and that a head that may issue waits at most 3 cycles.
 
-The models have not been run as part of the build yet, so no findings are entered. Each
-counterexample they find becomes a bench case.
+The slot model leaves out the following.
+
+* A third port, so three starts in one cycle are not explored.
+* Stripes of three dies.
+* Malformed pages other than a skipped offset and a slot change.
+* More than one op in flight, and the banks with their arbitration (any head may issue first).
+* Resets and refused commands.
+
+The bank model leaves out the other three banks and other placements of the first members, and
+egress beyond its credit. With all nine placements of the first members, or with three slots, it
+ran past five minutes. With one word per slot all nine placements pass in 14 s.
+
+The models found the following.
+
+* A first-member page whose first beat is accepted at the edge at which OPEN takes effect is
+  admitted to the new stripe, and one accepted an edge earlier is refused. The port cannot see that
+  edge, so the sender must start a stripe's pages only after the write response of its OPEN. The
+  interface states this rule beside the start-order rule (Design review, row M1).
+* With neither the sender's start-order rule nor the start check, the slot model deadlocks. A
+  member page of a one-die stripe is admitted with no first member, its beats are held for good
+  and its port stops. With only the sender's rule dropped, the page is refused and nothing hangs
+  (row M2).
+* With three ports, a head that may issue waits at most 3 cycles. The checker fails with a bound
+  of 2, where the head loses to two other words and then to a flush read. With four ports the same
+  argument gives 4 cycles, which is derived and not checked (row M3).
+
+Writing the models settled these points, which the sections above state.
+
+* A first beat that fails the per-port checks is a refused start and changes no slot state.
+* A kill applies in the cycle after FAILED and discards the beat held in the input register then.
+* Start checks see the slot state at the start of the cycle, so a page admitted in the cycle of a
+  failure or an ABORT of its slot is then killed.
+* An ABORT in the cycle of the completion compare is refused, and the slot goes to FLUSH.
+* The round-robin pointer moves past the port whose turn won.
 
 ECO revision
 ============
@@ -840,7 +991,8 @@ database.
 * The macros, the pins, the power grid and the clock tree are frozen.
 * The logic does not change, and the ECO netlist is proved equivalent to the frozen RTL.
 * At most 3% of the standard-cell instances may be resized, added or moved, counted against the
-  base's final instance count (about 1,100 at the planned 38,000 cells).
+  base's final instance count. At the 48,250 placed cells of the trial placement (r03) that is
+  about 1,450, and the clock tree and repair will raise the final count.
 * The revision has its own sign-off configuration, with the same limits, a ``[frozen]`` table and
   its own targets.
 
