@@ -439,8 +439,8 @@ IRQ_STATUS bit 17, and changes nothing else.
      - refused
 
 An accepted OPEN clears the slot's received mask, its abort flag and its first-member-started flag.
-A slot is drained when no beat that names it is in an input register, a queue, an op register or a
-bank pipeline. The specification's section Slot lifecycle gives the other events of a slot.
+A slot is drained when no beat of it that can still reach the scheduler is in an input register,
+a queue, an op register or a bank pipeline. Beats that a port is discarding do not count. The specification's section Slot lifecycle gives the other events of a slot.
 
 Interrupt
 =========
@@ -597,9 +597,8 @@ ABORT moves an OPEN slot to FAILED at once, so both kinds of waiting page are re
   queue drains, TREADY returns, and the rest of the page is discarded through TLAST. The port then
   carries other traffic as usual.
 
-The slot goes to FREE once drained. A beat that names the slot and waits in an input register to
-be discarded also counts, so FREE follows only once such a page has passed its TLAST or its sender
-has paused.
+The slot goes to FREE once drained. Beats that a port is discarding do not count, so a sender that
+keeps streaming to the aborted slot does not hold off FREE.
 
 Commands and slot events at one edge
 ------------------------------------

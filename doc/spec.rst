@@ -243,8 +243,9 @@ The events are defined as follows.
   and later fails a page check. In any other state it changes nothing.
 * Completion is the received mask equal to the member mask in OPEN.
 * Drained applies to a FAILED slot with its abort flag set. It is the first cycle in which no
-  beat that names the slot is in an input register, a queue, an op register or a bank pipeline
-  stage.
+  beat of the slot that can still reach the scheduler is in an input register, a queue, an op
+  register or a bank pipeline stage. A beat being discarded, or a page start still being judged,
+  does not count: a start can be admitted only on an OPEN slot, and a draining slot is not OPEN.
 * A core reset returns all slots to FREE with their fields cleared.
 
 When a command and an event reach one slot at the same edge, the command is judged against the
@@ -357,8 +358,8 @@ first-member rule is popped at the head, so its port runs again, and a page paus
 marked at its port, so that its tail is discarded even after the slot has been reopened. The
 architecture plan kept the slot OPEN until it drained, which could wait for ever on beats held by
 the ordering rule of the slot itself, and let a paused page's tail fold into the next stripe of the
-slot. Note that a beat being discarded at a port still names its slot, so FREE follows only once
-such a page has passed its TLAST or its sender has paused.
+slot. Beats being discarded at a port are not counted, so a sender that keeps streaming to the aborted
+slot does not hold off FREE.
 
 Completion
 ----------
