@@ -1,4 +1,4 @@
-  // HELPERS FOR DIRECTED CASES
+  // TASKS FOR DIRECTED CASES
   task automatic wait_ports();
     int waited;
     waited = 0;

@@ -1,0 +1,68 @@
+set stage_start [clock seconds]
+source flow/load.tcl
+
+# MACRO CLOCK PINS
+# The 32 SRAM clock pins are taken off clk_core, so that the tree builder balances the registers
+# and clock gates alone. The next step gives the pins an early branch of their own.
+set core_clock [[$block findBTerm clk_core] getNet]
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_CELL)} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne $core_clock} {
+      error "cts: [$inst getName]/$name is not on clk_core"
+    }
+    $iterm disconnect
+    incr macro_pins
+  }
+}
+puts "cts: $macro_pins macro clock pins taken off clk_core"
+
+# REGISTER TREE
+# Liberty's fanout limit of 8 binds the tree too, so leaves are clustered by 8. The tree avoids
+# the macros, because buffers dropped on them are legalized hundreds of microns away.
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -obstruction_aware -repair_clock_nets \
+  -apply_ndr none
+
+# FANOUT LIMIT
+# On a compact gated subtree the builder drives all leaf buffers straight from the root, up to 32
+# of them. Their loads are split into groups of 8 by position, each behind a copy of the root.
+foreach cell [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set placed {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend placed [list $pin $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set groups [expr {int(ceil([llength $placed] / double($::env(CTS_CLUSTER_SIZE))))}]
+  set size [expr {int(ceil([llength $placed] / double($groups)))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    insert_buffer -buffer_cell [get_property $cell ref_name] -load_pins [lmap load $group {lindex $load 0}] \
+      -buffer_name clkbuf_split -net_name clknet_split -location [list \
+      [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]]
+  }
+  puts "cts: [get_full_name $cell] drove [llength $loads] loads, now $groups buffers"
+}
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(STAGE_OUTPUT)
+puts [format "cts: register tree built in %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]

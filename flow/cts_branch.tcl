@@ -1,0 +1,129 @@
+set stage_start [clock seconds]
+source flow/load.tcl
+source flow/stage_report.tcl
+
+# MACRO BRANCH
+# The SRAM clock pins left free by the register tree are hung on a buffer on the port's net, and
+# the tree builder clusters them by 8 on that net alone. A second tree in the session of the
+# first stops in the builder's characterization (CTS-0065), hence the separate step.
+set core_clock [[$block findBTerm clk_core] getNet]
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] sram_clock_root]
+set branch_net [odb::dbNet_create $block sram_clock]
+$branch_net setSigType CLOCK
+[$branch_root findITerm A] connect $core_clock
+[$branch_root findITerm X] connect $branch_net
+set macro_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_CELL)} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne "NULL"} {
+      error "cts: [$inst getName]/$name is already on [[$iterm getNet] getName]"
+    }
+    $iterm connect $branch_net
+    incr macro_pins
+  }
+}
+if {$macro_pins != 32} {
+  error "cts: expected 32 macro clock pins, found $macro_pins"
+}
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / double($dbu)}]
+set port_y [expr {[$port_box yMax] / double($dbu) + 12.0}]
+$branch_root setLocation [expr {round($port_x * $dbu)}] [expr {round($port_y * $dbu)}]
+$branch_root setPlacementStatus PLACED
+
+clock_tree_synthesis -clk_nets sram_clock -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -obstruction_aware -repair_clock_nets \
+  -apply_ndr none
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# CLOCK ALIGNMENT
+# Delay cells are put ahead of a pin, next to the given location, until the offset that the
+# command returns lies within 0.05 ns of the target. Each is the largest that does not overshoot.
+proc add_clock_delay {first_pin location offset_command target} {
+  set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+  set tolerance 0.05
+  set added {}
+  set offset [{*}$offset_command]
+  puts [format "cts: offset %.3f ns before delay cells, target %.3f ns" $offset $target]
+  while {$offset > $target + $tolerance && [llength $added] < 12} {
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $first_pin \
+      -buffer_name clock_delay -net_name clock_delay_net -location $location
+    # The tool appends a number to the names, so the new cell is found as the driver of the pin.
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $first_pin 0]] \
+      -filter "direction == output"]]
+    set offset [{*}$offset_command]
+    foreach smaller [lrange $delay_cells 1 end] {
+      if {$offset >= $target - $tolerance} {
+        break
+      }
+      replace_cell $cell $smaller
+      set offset [{*}$offset_command]
+    }
+    set first_pin [get_pins -of_objects $cell -filter "direction == input"]
+    lappend added $cell
+    puts [format "cts: %s %s, offset %.3f ns" [get_full_name $cell] [get_property $cell ref_name] $offset]
+  }
+  return $added
+}
+
+proc mean_arrival {pins} {
+  estimate_parasitics -placement
+  return [mean [clock_pin_arrivals $pins slow]]
+}
+
+proc offset_to_core {pins} {
+  return [expr {$::core_mean - [mean_arrival $pins]}]
+}
+
+set core_mean [mean_arrival [register_clock_pins clk_core]]
+
+# clk_cfg is half of clk_core with aligned edges, and paths between them are timed as
+# synchronous. Its small tree is delayed at its root to the mean clk_core register at the slow
+# corner, or hold repair between the clocks spoils their setup.
+set cfg_clock [[$block findBTerm clk_cfg] getNet]
+set cfg_loads {}
+foreach iterm [$cfg_clock getITerms] {
+  lappend cfg_loads [get_pins [$iterm getName]]
+}
+lassign [[[lindex [$cfg_clock getITerms] 0] getInst] getLocation] cfg_x cfg_y
+set cfg_delay [add_clock_delay $cfg_loads [list [expr {$cfg_x / double($dbu)}] \
+  [expr {$cfg_y / double($dbu)}]] [list offset_to_core [register_clock_pins clk_cfg]] 0.0]
+
+# The macro pins see the clock about 0.85 ns before the mean clk_core register at the slow
+# corner, which covers the macros' hold times on B_DIN and the addresses. The tree builder moved
+# the branch root to the middle of the macros, and the delay cells go beside it, so that the long
+# wire from the port stays on the port net.
+lassign [$branch_root getLocation] root_x root_y
+set macro_delay [add_clock_delay [get_pins sram_clock_root/A] [list [expr {$root_x / double($dbu)}] \
+  [expr {$root_y / double($dbu)}]] [list offset_to_core [sram_clock_pins]] 0.85]
+
+# The added cells are kept as built through the repairs and the later timing ECO, so they get
+# their supplies first.
+detailed_placement
+global_connect
+set_dont_touch [concat [get_cells sram_clock_root] $cfg_delay $macro_delay]
+
+# TIMING REPAIR
+# Port budgets count from the mean register arrival, so the constraints are read again now that
+# the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(STAGE_OUTPUT)
+
+estimate_parasitics -placement
+stage_report cts "placement parasitics" {}
