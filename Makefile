@@ -10,7 +10,7 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 
 .PHONY: all lint bench mutants coverage early ci signoff clean
 
-all: place
+all: final
 
 # RTL CHECKS
 # The kit cell is a Liberty cell without a Verilog model that Verilator can read, so lint gets
@@ -40,7 +40,7 @@ mutants:
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
 
--include model/model.mk
+include model/model.mk
 include flow/flow.mk
 
 # CONSTRAINTS ON THE PLACED DATABASE
@@ -56,7 +56,7 @@ ci:
 	$(MAKE) check-placement
 
 # SIGN-OFF
-signoff:
+signoff: final
 	signoff run $(CONFIG) -j $(THREADS)
 
 clean:

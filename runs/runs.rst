@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. All runs are at 103 MHz (9.709 ns), func
 mode, slow corner (1.08 V, 125 C), 5% OCV and 3% setup uncertainty, with scan flops and clock gates
 in and ideal clocks. Slack at placement uses placement parasitics. Hold, overflow and DRC are not
-measured before the clock tree and routing, so those columns read "not run".
+measured before the clock tree and routing, so those columns read "not run" there.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +53,19 @@ measured before the clock tree and routing, so those columns read "not run".
      - 48,250
      - 926,569
      - trial placement met
+   * - r04
+     - 2
+     - GDS
+     - -0.489
+     - -8.311
+     - -1.025 (fast)
+     - 0
+     - 0 router violations
+     - 54,359
+     - 1,193,164
+     - clock tree unbalanced, hold and setup missed
 
-Cell area is the netlist that enters placement (scan flops in, synthesis buffers removed), as the
+For r04 the slack is after detailed route with extracted parasitics and propagated clocks, the
+DRC column is the router's own count (the kit's DRC deck was not run), and the placed cells and area
+are those of the routed database without fill. Cell area for r01 to r03 is the netlist that enters placement (scan flops in, synthesis buffers removed), as the
 utilization definition of the specification counts it. Each run has a record beside this file.

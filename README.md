@@ -9,14 +9,16 @@ block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a tim
 
 ![Trial placement, run r03](runs/r03_place.png)
 
-The block is **not signed off**. It has been synthesized and placed at full size (run r03); the
-clock tree, routing, GDS and the whole sign-off run are the next work.
+The block is **not signed off**. It has been synthesized and placed at full size (run r03), and a
+first pass has taken it through the clock tree and routing to a GDS (run r04) that misses setup
+and hold. The whole sign-off run, the 107 MHz ECO and the hand-off views are the next work.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base revision | 103 MHz (9.709 ns), slow corner, 5% OCV | WNS +0.157 ns at placement, ideal clocks | r03 |
+| core clock, base revision | 103 MHz (9.709 ns), slow corner, 5% OCV | WNS +0.157 ns at placement, ideal clocks; -0.489 ns routed | r03, r04 |
+| hold | no negative slack at slow and fast corners | -1.025 ns routed (fast), from clock skew | r04 |
 | core clock, ECO revision | 107 MHz (9.346 ns) | not run | |
 | trial placement bar | worst slack no worse than -0.49 ns | +0.157 ns | r03 |
 | setup margin for the ECO | 0.4 ns | not reached: 535 endpoints under it | r03 |
@@ -30,10 +32,12 @@ clock tree, routing, GDS and the whole sign-off run are the next work.
 | pin sides, layers, macro rows | as the specification's floorplan | placement check passes | r03 |
 | port budgets and uncertainty | 45% in, 40% out, 50% AXI4-Lite, 3% / 50 ps | `signoff --early` passes on the placed database | r03 |
 | static IR drop | at most 3% per rail | not run | |
-| DRC, LVS, antennas | no violation | not run | |
+| routing | no overflow, no router violation | 0 and 0 | r04 |
+| DRC, LVS, antennas | no violation | not run (the router's antenna check lists one net) | r04 |
 
 The figures of the bench come from `signoff run signoff/corvus_rpe.toml --only lock,design,bench`.
-Run records are in `runs/`, and the open items in `signoff/pending` and `tb/pending`.
+Flow figures come from the flow's own stage reports; the sign-off command has not yet been run on
+a routed database. Run records are in `runs/`, and the open items in `signoff/pending`.
 
 ## Using it
 
@@ -48,7 +52,7 @@ Debian's `rumur`.
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | `signoff run signoff/corvus_rpe.toml --only lock,design,bench` |
 | `make model` | both Murphi protocol models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each from the previous stage's database |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each from the previous stage's database |
 | `make signoff` | the whole sign-off run |
 
 `build/` is the build folder. Set `THREADS` for the flow (CI uses 8).
