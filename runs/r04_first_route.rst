@@ -47,8 +47,16 @@ a balanced tree, and the macro branch arrives 1.2 ns early at the slow corner wh
 planned. The repairs after the tree and after global route moved the tree's leaves, and the hold
 misses at the fast corner follow the spread. The gated leaf nets behind the clock gates also exceed
 the fanout limit of 8 (for example 32 sinks on each crossbar gate). The final report also lists
-slew misses on a few nets in the context table and the banks, and one net over the antenna ratio
-after detailed route.
+118 electrical misses (65 slew, 46 capacitance, 7 fanout), for example a slew of 4.49 ns at a
+context-table gate. Antenna repair had to run three times after detailed route before no net was
+over the ratio.
 
-Not run: the sign-off command's timing, DRC, LVS, power and IR checks on this database. The next
+Three paths are set by the RTL and the floorplan rather than the tree: egr_tready and the register
+request drive clock-gate enables without a flop, the banks' page-done reaches the context table
+across about 2.5 mm, and the admission round trip runs between ingress ports.
+
+`signoff run signoff/corvus_rpe.toml --only routing,antenna,placement,macros,grid` on the final
+database passed all five checks. Not run: its timing, DRC, LVS, power and IR checks. The stage
+scripts were tidied after this run (one unused line in the macro branch stage), so the next make
+rebuilds from the clock tree. The next
 run must balance the gated leaves and the macro branch before any hold repair.

@@ -33,7 +33,8 @@ and hold. The whole sign-off run, the 107 MHz ECO and the hand-off views are the
 | port budgets and uncertainty | 45% in, 40% out, 50% AXI4-Lite, 3% / 50 ps | `signoff --early` passes on the placed database | r03 |
 | static IR drop | at most 3% per rail | not run | |
 | routing | no overflow, no router violation | 0 and 0 | r04 |
-| DRC, LVS, antennas | no violation | not run (the router's antenna check lists one net) | r04 |
+| placement, macros, grid, routing, antennas | sign-off checks pass | pass (`signoff --only routing,antenna,placement,macros,grid`) | r04 |
+| DRC, LVS, power, IR | no violation, 3% drop | not run | |
 
 The figures of the bench come from `signoff run signoff/corvus_rpe.toml --only lock,design,bench`.
 Flow figures come from the flow's own stage reports; the sign-off command has not yet been run on
