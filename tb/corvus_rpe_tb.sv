@@ -300,6 +300,9 @@ module corvus_rpe_tb;
       rate = real'(BEATS) / real'(egress_ready_cycles);
       if (rate < egress_rate_min)
         egress_rate_min = rate;
+      if (egress_ready_cycles != BEATS)
+        fail($sformatf("flush of slot %0d took %0d cycles with egr_tready high for %0d beats",
+                       egress_slot, egress_ready_cycles, BEATS));
       model.flush_done(egress_slot);
       egress_active = 0;
       egress_last_end = cycle;
