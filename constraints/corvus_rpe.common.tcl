@@ -15,8 +15,8 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 
 # Setup uncertainty is 3% of each period, rounded up to 0.1 ps so that it never falls just below.
-set core_setup [expr {ceil(0.03 * $core_period * 1e4 - 1e-6) / 1e4}]
-set cfg_setup [expr {ceil(0.03 * $cfg_period * 1e4 - 1e-6) / 1e4}]
+set core_setup [expr {ceil(0.03 * $uncertainty_period * 1e4 - 1e-6) / 1e4}]
+set cfg_setup [expr {ceil(0.03 * $uncertainty_period * $cfg_period / $core_period * 1e4 - 1e-6) / 1e4}]
 set_clock_uncertainty -setup $core_setup [get_clocks clk_core]
 set_clock_uncertainty -setup $cfg_setup [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.050 [get_clocks {clk_core clk_cfg}]

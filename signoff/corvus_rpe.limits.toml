@@ -55,3 +55,8 @@ min = 3.0
 [[goal]]
 figure = "bench_egress_rate"
 min = 1.0
+
+# Outline fixed at RTL freeze from 56% starting utilization: 3717.12 x 2479.68 um core, 9.352 mm2 die
+[[goal]]
+figure = "die_area_um2"
+max = 9.36e6
