@@ -889,8 +889,70 @@ The trial placement (r03) meets 103 MHz with a WNS of +0.157 ns and a TNS of 0 a
 with ideal clocks. It does not reach the margin yet. 535 endpoints are under 0.4 ns, and the worst
 of them is the OPEN command's copy of the staged mask into the context table.
 
-Size
-====
+Timing exceptions
+=================
+
+The constraints hold four path exceptions, the same in both modes, and a case analysis on
+scan_en and scan_mode. Each reset port gets a maximum delay of one period of its own clock,
+without clock latency, and a false path for hold. The reset enters its synchronizer as data and
+may change at any time, so it needs a bound on its wire and no hold check. The case analysis sets
+the two scan ports to 0 in func mode, the values that the integration notes require in functional
+mode, and to 1 in shift mode.
+
+The sign-off run of r07 records six exceptions covering 11,668 endpoints over both modes, and
+gives the coverage of each path exception in each mode. We classified the endpoints of each one
+with OpenSTA on the final database of r07 (slow corner, the flow's extraction), and the counts
+agree with sign-off's. Neither reset port has a hold path left in either mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 36 34
+
+   * - Exception
+     - Mode
+     - Endpoints covered
+     - Why none is a functional data path
+   * - maximum delay and hold false path from rst_core_n
+     - func
+     - 2: D of the first stage of ``u_core_reset``, and the input of the scan bypass gate in
+       ``u_core_reset`` that scan_mode at 0 blocks
+     - The first stage samples the raw reset by design, and the second stage resolves it. The
+       bypass gate passes nothing while scan_mode is 0.
+   * - maximum delay and hold false path from rst_cfg_n
+     - func
+     - 2: D of the first stage of ``u_cfg_reset``, and its blocked scan bypass gate
+     - As for rst_core_n.
+   * - maximum delay and hold false path from rst_core_n
+     - shift
+     - 5,739: RESET_B of the 5,695 clk_core flops that have a reset, D of the first stage of
+       ``u_core_reset`` and of ``notice_pending``, 39 D pins and the read data gate enable in
+       ``u_cfg`` (through ``core_notice``), and two antenna diodes on the reset net
+     - scan_mode routes the raw reset around the synchronizer, so it reaches the asynchronous
+       reset pins directly, and the resets stay released while the chains shift. With scan_en at 1
+       every scan flop loads SCD and every clock gate is open, so the D pins and the gate enable
+       capture nothing. The diodes have no timing check.
+   * - maximum delay and hold false path from rst_cfg_n
+     - shift
+     - 91: RESET_B of the 90 clk_cfg flops that have a reset, and D of the first stage of
+       ``u_cfg_reset``
+     - As for rst_core_n in shift mode.
+   * - case analysis 0 on scan_en and scan_mode
+     - func
+     - No endpoint. It holds SCE of the 10,310 scan flops and of the 159 clock gates, the
+       buffer trees of the two ports, and the eight gates of the reset bypass multiplexers.
+     - Those are the scan and bypass inputs alone. No D pin, gate enable or functional gate
+       becomes constant, so every functional path stays timed.
+   * - case analysis 1 on scan_en and scan_mode
+     - shift
+     - No endpoint. It holds the same pins at 1.
+     - Shift mode times the SCD paths and the bypassed resets, and func mode times every
+       functional path.
+
+The 11,668 endpoints are 2 + 2 + 2 + 2 in func mode and 5,739 + 5,739 + 91 + 91 in shift mode,
+since each maximum delay and its hold false path cover the same endpoints. In func mode the
+paths from ``core_notice`` into ``u_cfg`` start at clk_core flops and are timed as ordinary
+paths between the two clocks.
+
 
 The requirement counts placed cells, so the estimate does too.
 
@@ -984,6 +1046,133 @@ placement and repair and before the clock tree (r03).
 The context table is the main excess, at more than twice the plan's 6,500. The planned size is
 corrected to the measured count, and no function was cut to reach the estimate. The sustained
 fold rate is restated for depth 2 under Throughput.
+
+Context table
+-------------
+
+With the frozen RTL the context table holds 14,973 placed cells (placement of r05, which r06 and
+r07 keep), against the plan's 6,500. We traced the cause in the synthesized netlist of r07, where
+``u_context`` is a module of its own with 14,616 cells and 0.218 mm2 (areas from the slow
+Liberty). Flops are counted by register. Every other cell is given to the registers and outputs
+that it drives, and a cell that drives several groups is listed as shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Flops
+     - RTL registers
+     - Cells
+     - Area (um2)
+   * - slot fields written by OPEN
+     - ``entry_id``, ``entry_mask``, ``entry_count``
+     - 864
+     - 42,326
+   * - started mask, 16 x 32 bits
+     - ``unstarted``
+     - 512
+     - 25,082
+   * - received mask, 16 x 32 bits
+     - ``missing``
+     - 512
+     - 25,082
+   * - state, abort, first-member, kill and open flags
+     - ``state``, ``abort_flag``, ``first_started``, ``slot_kill``, ``slot_open``
+     - 112
+     - 5,487
+   * - accepted starts
+     - ``accepted_*``
+     - 44
+     - 2,156
+   * - bank reports and busy copies
+     - ``report_*``, ``bank_busy``, ``sched_busy_1``, ``sched_busy_2``
+     - 85
+     - 4,164
+   * - flush sequencer
+     - ``seq_*``, ``flush_*``, ``drain_*``
+     - 50
+     - 2,449
+   * - total
+     -
+     - 2,179
+     - 106,746
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Logic
+     - RTL
+     - Cells
+     - Area (um2)
+   * - started mask update: four accepted starts decoded onto 512 bits, load on OPEN
+     - ``pending_started``
+     - 4,349
+     - 37,683
+   * - start lookup: four read ports of one bit out of 512, with the slot's OPEN and
+       first-member bits, and the same-cycle resolution
+     - ``unstarted_hit``, ``first_win``, ``other_win``
+     - 2,999
+     - 28,252
+   * - buffers on the started mask, shared by lookup and update
+     -
+     - 553
+     - 3,986
+   * - received mask update from the registered bank report
+     - ``done_hit``
+     - 1,756
+     - 15,529
+   * - staging mask loaded into both masks on OPEN
+     - ``open_go``
+     - 219
+     - 2,852
+   * - slot state, commands and kill, with the completion compare (about 500) and the staging
+       population check (about 330)
+     - ``state_next``, ``complete``, ``stage_valid``
+     - 1,842
+     - 16,208
+   * - flush sequencer with the 16-to-1 stripe ID select
+     - ``pick_id``, ``issue``
+     - 438
+     - 3,948
+   * - first-member flags
+     - ``pending_first_started``
+     - 249
+     - 1,918
+   * - bank busy OR
+     - ``any_bank_busy``
+     - 16
+     - 232
+   * - clock gates of the slot fields
+     - ``u_entry_gate``
+     - 16
+     - 494
+   * - total
+     -
+     - 12,437
+     - 111,102
+
+The two per-die masks and the logic that reads and writes them take 10,900 of the 14,616 cells
+(64% of the area). The plan counted about 97 flops a slot and about four cells a flop. The frozen
+RTL has 125 flops a slot, because the start check needs the started mask beside the received
+mask, and the masks carry far more logic than the plan allowed.
+
+* The started mask is written by up to four starts in one cycle, each registered as a slot and a
+  die. Each of its 512 bits ORs four slot-and-die matches and takes the staging mask on OPEN,
+  which costs about 7.4 cells a bit (1,550 nor2, 474 nor4 and 922 o21ai in that group).
+* The start lookup is a read port for each ingress port. Each reads one bit of the 512 through an
+  AND-OR over one-hot slot and die selects (821 a22oi in that group), about 680 cells a port with
+  its share of the same-cycle resolution.
+* The received mask has a single writer, the registered bank report with one slot and a die mask,
+  and costs 3.4 cells a bit.
+* The member mask and the expected count (608 flops) are read only by firmware through the
+  register interface. The requirements ask the table to keep both.
+
+Synthesis put 2,036 buffers into the module, and the floorplan stage removes them
+(``REMOVE_ABC_BUFFERS``). Repair during placement adds 2,393 buffers of its own, which gives the
+14,973 placed cells: 2,179 flops, 16 clock gates, 10,385 logic cells and 2,393 buffers. The count
+follows from checking four page starts a cycle against the whole table, and no RTL change is made
+for it.
 
 Protocol models
 ===============
