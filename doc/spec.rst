@@ -899,10 +899,11 @@ may change at any time, so it needs a bound on its wire and no hold check. The c
 the two scan ports to 0 in func mode, the values that the integration notes require in functional
 mode, and to 1 in shift mode.
 
-The sign-off run of r07 records six exceptions covering 11,668 endpoints over both modes, and
-gives the coverage of each path exception in each mode. We classified the endpoints of each one
-with OpenSTA on the final database of r07 (slow corner, the flow's extraction), and the counts
-agree with sign-off's. Neither reset port has a hold path left in either mode.
+The sign-off run of r07 counts six exceptions, the four path exceptions and the two case
+analysis commands, covering 11,668 endpoints over both modes. It also records the coverage of
+each path exception in each mode. We classified the endpoints of each one with OpenSTA on the
+final database of r07 (slow corner, the flow's extraction), and the counts agree with sign-off's.
+Neither reset port has a hold path left in either mode.
 
 .. list-table::
    :header-rows: 1
@@ -953,6 +954,8 @@ since each maximum delay and its hold false path cover the same endpoints. In fu
 paths from ``core_notice`` into ``u_cfg`` start at clk_core flops and are timed as ordinary
 paths between the two clocks.
 
+Size
+====
 
 The requirement counts placed cells, so the estimate does too.
 
