@@ -940,7 +940,8 @@ Neither reset port has a hold path left in either mode.
    * - case analysis 0 on scan_en and scan_mode
      - func
      - No endpoint. It holds SCE of the 10,310 scan flops and of the 159 clock gates, the
-       buffer trees of the two ports, and the eight gates of the reset bypass multiplexers.
+       buffer trees of the two ports, and the inverters and NAND gates of the reset bypass
+       multiplexers in ``u_core_reset`` and ``u_cfg_reset``.
      - Those are the scan and bypass inputs alone. No D pin, gate enable or functional gate
        becomes constant, so every functional path stays timed.
    * - case analysis 1 on scan_en and scan_mode
