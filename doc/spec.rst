@@ -927,7 +927,7 @@ Neither reset port has a hold path left in either mode.
      - shift
      - 5,739: RESET_B of the 5,695 clk_core flops that have a reset, D of the first stage of
        ``u_core_reset`` and of ``notice_pending``, 39 D pins and the read data gate enable in
-       ``u_cfg`` (through ``core_notice``), and two antenna diodes on the reset net
+       ``u_cfg`` (through ``core_notice``), and two antenna diodes in its fanout
      - scan_mode routes the raw reset around the synchronizer, so it reaches the asynchronous
        reset pins directly, and the resets stay released while the chains shift. With scan_en at 1
        every scan flop loads SCD and every clock gate is open, so the D pins and the gate enable
