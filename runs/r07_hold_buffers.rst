@@ -146,8 +146,7 @@ Where they come from
   clock arrives at 1.36 to 1.58 ns at fast, close to the mean of 1.409 ns on the final database.
 * Between region trees. 122 go from the skid FIFO entries on the north tree into the egress
   output register on the south tree, and 8 go from the north tree to the west tree (banks and
-  context table). The trees
-  arrive 0.18 ns apart on these paths at fast.
+  context table). The two trees arrive 0.18 ns apart on these paths at fast.
 * Crossings. Requests from ``u_cfg`` into ``u_regs`` (42) and responses back (26). The constraints
   add the 150 ps port skew to the 50 ps hold uncertainty between the clocks.
 * Macro pins. The early macro branch helps hold at the pins, but its offset shrinks to 0.41 ns at
