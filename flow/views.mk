@@ -1,6 +1,5 @@
 # HAND-OFF VIEWS
-# Written from a revision's final database into its views folder. VIEWS_REVISION=eco selects the
-# 107 MHz revision.
+# VIEWS_REVISION=eco selects the 107 MHz revision.
 VIEWS_REVISION ?= base
 ifeq ($(VIEWS_REVISION),eco)
 VIEWS_BUILD ?= build/corvus_rpe_eco
@@ -93,6 +92,7 @@ $(VIEWS_NAME)_%.sdc: $(VIEWS_DB) constraints/corvus_rpe.%.sdc constraints/corvus
 # write_timing_model counts the driving cell of the clock port into every arc, so the model reads
 # the mode's constraints without set_driving_cell. With several corners loaded, the fast model
 # took the slow clock-to-output, so each corner has a session of its own.
+# Secondary expansion applies to every rule read after it, so this file is included last.
 .SECONDEXPANSION:
 $(VIEWS_NAME)_%.lib: $(VIEWS_DB) flow/views_model.tcl flow/views_load.tcl \
   $(VIEWS_NAME)_$$(call views_mode,$$*).sdc $(VIEWS_NAME)_$$(call views_corner,$$*).spef
