@@ -2,22 +2,94 @@
 Integration notes
 =================
 
-Corvus-RPE is one flat hard block, ``corvus_rpe``, with sixteen SRAM macros inside. It ships in
-two revisions with the same pins, outline and power grid: the base at 103 MHz and the ECO
-revision at 107 MHz. These notes give what the chip must provide and what it gets. The ports and
-registers are specified in the Corvus-RPE interface document.
+Corvus-RPE is one flat hard block, ``corvus_rpe``, with its sixteen SRAM macros inside. It ships
+in two revisions that share pins, outline, power grid and clock tree: the base revision at
+103 MHz and the ECO revision at 107 MHz. The ports and registers are specified in the Corvus-RPE
+interface document, and the design behind them in the Corvus-RPE specification. Figures below
+come from run r07 of the base revision unless a row says otherwise.
+
+The base revision is not signed off yet. In r07 it misses setup by 0.320 ns at the slow corner in
+func mode. Its views have been written from r07 in a trial build (run record r07: hand-off views),
+and those of the ECO revision not yet.
+
+Outline and pins
+================
+
+The die is 3737.28 by 2502.36 um (9.352 mm2) and the core 3717.12 by 2479.68 um. The outline was
+fixed at RTL freeze, and the ECO revision keeps it.
+
+Every signal pin is a 0.2 um wide, 1 um deep shape at the die edge, on Metal3 on the west and east
+edges and on Metal4 on the north and south edges. Positions are measured from the lower left
+corner of the die, in the abstract of r07.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 10 36
+
+   * - Ports
+     - Pins
+     - Side
+     - Layer
+     - Position (um)
+   * - ing0\_
+     - 149
+     - west
+     - Metal3
+     - y 1903.76 to 2458.16
+   * - ing1\_
+     - 149
+     - west
+     - Metal3
+     - y 1283.84 to 1838.24
+   * - ing2\_
+     - 149
+     - west
+     - Metal3
+     - y 663.92 to 1218.32
+   * - ing3\_
+     - 149
+     - west
+     - Metal3
+     - y 44.00 to 598.40
+   * - egr\_
+     - 147
+     - east
+     - Metal3
+     - y 625.28 to 1876.88
+   * - clk_cfg, rst_cfg_n
+     - 2
+     - north
+     - Metal4
+     - x 33.50 and 40.22
+   * - cfg\_, cfg_irq
+     - 107
+     - north
+     - Metal4
+     - x 46.94 to 765.02
+   * - scan\_
+     - 34
+     - south
+     - Metal4
+     - x 40.22 to 717.02
+   * - rst_core_n, clk_core
+     - 2
+     - south
+     - Metal4
+     - x 737.66 and 757.82
+   * - VDD, VSS
+     - 2
+     - top
+     - TopMetal1
+     - 49 straps of each net (see Power)
+
+Within each ingress port, tdata lies lowest, then tuser, tdest, tlast, tready and tvalid. Signals
+use Metal1 to Metal5 inside the block, and nothing is drawn on TopMetal2.
 
 Clocks
 ======
 
-* clk_core (south edge) and clk_cfg (north edge) come from one source. clk_cfg is half of
-  clk_core, and their rising edges are aligned.
-* The chip must deliver the two clocks to the block's ports with at most 150 ps of skew between
-  them, at every corner and in both directions. The paths between the two clocks are timed as
-  synchronous, and the block's constraints add these 150 ps to the setup and hold uncertainty
-  between the clocks in both revisions. A larger skew reduces the hold margin of those paths by
-  the excess.
-* In shift mode both clocks run at 25 MHz (40 ns).
+clk_core and clk_cfg come from one source. clk_cfg is half of clk_core, and their rising edges are
+aligned.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +98,7 @@ Clocks
    * - Clock
      - Base revision
      - ECO revision
-     - Shift
+     - Shift mode
    * - clk_core
      - 9.709 ns
      - 9.346 ns
@@ -36,18 +108,52 @@ Clocks
      - 18.692 ns
      - 40 ns
 
+The chip must deliver the two clocks to the block's ports within 150 ps of each other, at every
+corner and in both directions. Paths between the clocks are timed as synchronous, and the block's
+constraints add these 150 ps to their setup and hold uncertainty. A larger skew takes the excess
+from the hold margin of those paths.
+
+Inside the block, the clk_cfg tree is delayed at its root to match the mean clk_core register at
+the slow corner.
+The mean register arrival from each port is given below (sign-off, r07). The timing views count
+it into every arc, so the chip balances its own tree against the views and not against the
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - slow
+     - typical
+     - fast
+   * - clk_core
+     - 3.339 ns
+     - 2.131 ns
+     - 1.458 ns
+   * - clk_cfg
+     - 3.256 ns
+     - 2.043 ns
+     - 1.369 ns
+
 Resets
 ======
 
-rst_core_n and rst_cfg_n are asynchronous, active low, and synchronized inside the block. Either
-may be asserted alone, and both clocks must run while a reset is low.
+rst_core_n and rst_cfg_n are asynchronous and active low. Each enters a synchronizer of its own
+clock inside the block, so the chip may assert and release them at any time with respect to the
+clocks. Both clocks must run while either reset is low.
 
 * rst_core_n must stay low for at least 8 clk_core cycles.
 * rst_cfg_n must stay low for at least 4 clk_cfg cycles.
+* Either reset may be asserted alone, and either may be released first.
+* The AXI4-Lite master should be reset together with rst_cfg_n, because a cfg reset loses the
+  response of a transfer in progress.
+* After rst_core_n rises, the ingress ports accept nothing for up to 8 clk_core cycles and the
+  AXI4-Lite port for up to 6 clk_cfg cycles. A request offered earlier waits and then completes.
 
-These lengths are derived in the interface document, section Resets. A core reset loses the
-stripes in progress, and a cfg reset keeps the core running. The AXI4-Lite master should be reset
-together with rst_cfg_n, because a cfg reset loses the response of a transfer in progress.
+The interface document derives these lengths and says what each reset clears. The wire from each
+reset port to its synchronizer is bounded by one period of that reset's clock, and it has no hold
+check. With scan_mode high the resets bypass the synchronizers and act directly.
 
 Senders
 =======
@@ -57,8 +163,7 @@ The units that feed the ingress ports must keep two rules.
 * The start-order rule. The first beat of a stripe's first-member page is accepted no later than
   the first beat of any other member page of the stripe.
 * The OPEN rule. No page of a stripe starts before firmware has received the write response of the
-  OPEN command for its slot. A first beat accepted one edge before the OPEN takes effect is still
-  checked against the FREE slot, and that edge cannot be seen at the ports.
+  OPEN command for its slot.
 
 A page that breaks either rule is refused and counted, so the stripe cannot complete and must be
 aborted.
@@ -66,130 +171,204 @@ aborted.
 Port budgets
 ============
 
-The block is constrained and timed with these external delays, counted from the mean clock
-arrival at its registers. Each share is of the period of the clock named, in both revisions.
-Inputs are driven by sg13g2_buf_4, and outputs are loaded with 20 fF.
+The chip's logic and wires outside the block must fit within the external delays below. Each
+budget is a share of the period of the clock named, and the shares are the same in both
+revisions. All minimum delays are 0 ns. Delays count from the mean clock arrival at the block's
+registers, which the written constraints name as a reference register clock pin near that mean at
+every corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 24 18 18
+   :widths: 36 22 14 14 14
 
    * - Ports
      - Budget
      - 103 MHz
      - 107 MHz
-   * - ingress inputs and egr_tready
+     - Shift
+   * - ingress inputs, egr_tready
      - 45% of clk_core
      - 4.369 ns
      - 4.206 ns
-   * - ingN_tready and egress outputs
+     - 18.000 ns
+   * - ingN_tready, egress outputs
      - 40% of clk_core
      - 3.884 ns
      - 3.738 ns
+     - 16.000 ns
    * - AXI4-Lite inputs and outputs, cfg_irq
      - 50% of clk_cfg
      - 9.709 ns
      - 9.346 ns
+     - 20.000 ns
+   * - scan_in[14:0], scan_en, scan_mode
+     - 45% of clk_core
+     - 4.369 ns
+     - 4.206 ns
+     - 18.000 ns
+   * - scan_out[14:0]
+     - 40% of clk_core
+     - 3.884 ns
+     - 3.738 ns
+     - 16.000 ns
+   * - scan_in[15]
+     - 45% of clk_cfg
+     - 8.738 ns
+     - 8.411 ns
+     - 18.000 ns
+   * - scan_out[15]
+     - 40% of clk_cfg
+     - 7.767 ns
+     - 7.477 ns
+     - 16.000 ns
 
-The chip's logic and wires outside the block must fit within these budgets. All outputs come
-straight from flops.
-
-Outline
-=======
-
-The trial placement (r03) has a core of 3715.20 by 2475.90 um at INGRESS_DEPTH 2, with 48,250
-placed cells and the sixteen macros. These are the trial's figures. The outline is fixed at RTL
-freeze, which has not been declared, so the chip floorplan must treat them as provisional.
-
-Pins and layers
-===============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 45
-
-   * - Ports
-     - Side
-     - Note
-   * - ing0\_ to ing3\_
-     - west
-     - port 0 at the north end
-   * - egr\_
-     - east
-     -
-   * - cfg\_, cfg_irq, clk_cfg, rst_cfg_n
-     - north
-     - toward the west end
-   * - clk_core, rst_core_n, scan\_
-     - south
-     -
-
-* Signals use Metal1 to Metal5.
-* The supply pins VDD and VSS are the block's vertical TopMetal1 straps. The chip connects them from
-  its own grid on TopMetal2.
-* The block draws nothing on TopMetal2, which is free for the chip. The kit's TopMetal2 spacing
-  rule over the block (TM2.bR) therefore concerns only the chip's own lines.
-
-Power
-=====
-
-Static IR drop inside the block is held to 3% on each rail, at the workload's power, measured from
-the TopMetal1 pins. The chip's drop down to those pins adds to it, so the chip must share its own
-drop limit between its grid and the block and count the block's measured figure as the block's
-share. That figure is not measured yet.
+* Setup uncertainty is 0.2913 ns on clk_core and 0.5826 ns on clk_cfg in both revisions, because
+  the ECO revision keeps the base's. Hold uncertainty is 50 ps.
+* The block was timed with every input driven by an sg13g2_buf_4 and every output loaded with
+  20 fF. Inputs should be driven at least that strongly, and a larger load on an output must be
+  checked against its driving cell in the flat netlist, because the timing views carry no slew or
+  capacitance limit at the pins.
+* Every output comes straight from a flop, and every ingress input goes straight into the input
+  register at the west pins.
 
 Scan
 ====
 
+Full scan is inserted in the flow. The modes are func and shift, and the SRAM macros are not in
+the chains (their BIST inputs are tied inactive).
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
    * - Port
      - Use
-   * - scan_in[15:0], scan_out[15:0]
-     - 16 chains, none longer than 700 flops. Chains 0 to 14 hold clk_core flops and chain 15 the
-       clk_cfg flops.
+   * - scan_in[14:0], scan_out[14:0]
+     - chains 0 to 14, clk_core flops only, 681 or 682 flops each (r07)
+   * - scan_in[15], scan_out[15]
+     - chain 15, clk_cfg flops only, 92 flops (r07)
    * - scan_en
-     - shift enable, and test enable of all clock gates
+     - shift enable, and test enable of every clock gate
    * - scan_mode
-     - test mode, in which the reset pins bypass the synchronizers
+     - test mode, in which the reset ports bypass their synchronizers
 
-In functional mode scan_en and scan_mode must be held at 0. In shift mode both are 1 and both
-clocks run at 40 ns. The SRAM macros are not in the chains, and their BIST inputs are tied
-inactive. At the trial placement (r03) the longest clk_core chain holds 680 flops and the clk_cfg
-chain 92.
+* In func mode, scan_en and scan_mode must be held at 0.
+* In shift mode both are 1, and both clocks run at 40 ns.
+* Capture (scan_mode high, scan_en low) has no constraints of its own, and no view covers it.
+
+Power
+=====
+
+The supply pins VDD and VSS are the block's vertical TopMetal1 straps, 49 of each net, 2.2 um
+wide, running from y 11.12 to 2491.24 um. Each net repeats every 75.6 um, with the first VSS strap
+at x 22.58 um and the first VDD strap at x 60.38 um. The supply is 1.2 V nominal.
+
+* The chip's grid joins the block on TopMetal2, with horizontal straps across the block and
+  TopVia2 cuts onto every TopMetal1 strap that they cross.
+* TopMetal1 over the block is the block's own. The abstract covers it whole.
+* TopMetal2 lines over the block that are wider than 5 um and run side by side for more than
+  50 um must stand at least 5 um apart (TM2.bR). The block draws no TopMetal2 shape (own check,
+  r07), so the rule concerns only the chip's own straps.
+
+IR drop
+-------
+
+The specification allows 3% static drop per rail, and in a hierarchy that limit is shared between
+the levels, because their drops add. Sign-off holds the block to the full 3% from its own pins,
+and its measured drop is far below that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Worst drop
+     - Share of 1.2 V
+     - Conditions
+   * - VDD
+     - 1.95 mV
+     - 0.163%
+     - 237.9 mW on the sustained workload at 103 MHz, typical corner, r07
+   * - VSS
+     - 1.43 mV
+     - 0.119%
+     - as for VDD
+
+We claim 0.5% (6 mV) of each rail as the block's share, three times the measured drop. The ECO
+revision should draw about 4% more power, in proportion to its clock, which stays well inside that
+share, and its own sign-off run measures it. The chip's grid from its bumps down to the TopMetal1 straps
+keeps the rest of the chip's limit, 2.5% at 3%.
+
+Note that the block's figure holds every TopMetal1 strap at the supply along its whole length.
+The chip feeds a strap only where its TopMetal2 straps cross it, so the drop along the TopMetal1
+strap between two crossings falls in the chip's share, and the chip's analysis must include the
+block's straps.
 
 Hand-off views
 ==============
 
-The hand-off views are listed below. The Makefile does not build them yet, and none exists now.
-The block is placed, and the clock tree and routing are being run. The ECO revision has not been
-started. No view is committed.
+``make views`` writes the views of the base revision into ``build/corvus_rpe/views``, and
+``make views VIEWS_REVISION=eco`` those of the ECO revision into ``build/corvus_rpe_eco/views``.
+Each is written from the revision's final database after its sign-off run. No view is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 30 52
 
    * - View
-     - Contents
+     - Files
+     - Use
    * - GDS
-     - the final layout with the macros
+     - ``corvus_rpe.gds``
+     - the final layout with the kit's SRAM layouts merged, for chip assembly, DRC and LVS
    * - LEF
-     - the block's abstract, with pins and obstructions
+     - ``corvus_rpe.lef``
+     - abstract for chip floorplan and routing. 888 signal pins and the two supply pins, with
+       Metal1 to TopMetal1 each covered by one obstruction over the whole outline
    * - Liberty
-     - timing views at the slow, typical and fast corners
+     - ``corvus_rpe_MODE_CORNER.lib``
+     - timing model for chip timing, in func and shift mode at each corner. The clock insertion
+       is counted into the arcs, input drivers are not
    * - netlist
-     - the final gate-level netlist, with scan
+     - ``corvus_rpe.v``
+     - final gate-level netlist with scan and without fill, for flat timing and chip simulation
    * - SPEF
-     - extracted parasitics of the final layout
+     - ``corvus_rpe_CORNER.spef``
+     - extracted from the final database with the kit's rules, for flat timing with the netlist
    * - SDC
-     - the constraints for the func and shift modes
+     - ``corvus_rpe_MODE.sdc``
+     - the constraints of each mode as sign-off reads them, with the clock tree built and the
+       reference registers of the port delays resolved
+   * - reports
+     - ``reports/``
+     - worst setup and hold paths of each mode and corner, and sign-off's own timing paths and
+       IR drop report of the same database
+
+The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Libraries
+     - Extracted capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - nominal x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C (SRAM view at -55 C)
+     - nominal x 0.88
+
+The block was timed at all three corners. Setup binds at the slow corner and hold at the fast
+one, and sign-off applies its clock slew limit at the typical corner.
 
 Status
 ======
 
-The block is not signed off until the run records say so. That needs one whole ``make signoff``
-run from a clean checkout that gives SIGNOFF PASS for both revisions, with the project's own
-checks passing, and its record in runs/. Until then the README and the pending lists give each
-open item with its figure.
+The block is signed off when one ``make signoff`` run from a clean checkout gives SIGNOFF PASS for
+both revisions and the project's own checks pass. Until then the README and ``signoff/pending``
+list each open item with its figure, and the views carry the same misses.
