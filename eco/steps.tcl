@@ -1,0 +1,380 @@
+# CELL STATES
+# Master, place and signal connections of each standard cell. Fill and decap cells are left out.
+proc cell_state {inst} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $connections]
+}
+
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      dict set states [$inst getName] [cell_state $inst]
+    }
+  }
+  return $states
+}
+
+# The base is read into a database of its own, so that every round counts against the same cells.
+proc base_cell_states {path} {
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $path
+  set states [cell_states [[$database getChip] getBlock]]
+  odb::dbDatabase_destroy $database
+  return $states
+}
+
+# A cell that is resized and moved counts in both lists, as sign-off counts it.
+proc changed_cells {before after} {
+  set changes [dict create added {} resized {} moved {} rewired {} removed {}]
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    lassign [dict get $before $name] master location orient connections
+    if {[lindex $state 0] ne $master} {
+      dict lappend changes resized $name
+    }
+    if {[lindex $state 1] ne $location || [lindex $state 2] ne $orient} {
+      dict lappend changes moved $name
+    }
+    if {[lindex $state 3] ne $connections} {
+      dict lappend changes rewired $name
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+proc change_count {changes} {
+  return [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] +
+    [llength [dict get $changes moved]]}]
+}
+
+proc change_summary {changes} {
+  return [format "%d added, %d resized, %d moved, %d removed" [llength [dict get $changes added]] \
+    [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
+    [llength [dict get $changes removed]]]
+}
+
+# CHANGE BUDGET
+# Fails the round as soon as the cells changed against the base pass the limit, so that no
+# database over it is ever written.
+proc check_budget {step} {
+  set changes [changed_cells $::base_states [cell_states $::block]]
+  set count [change_count $changes]
+  puts "eco: after $step, [change_summary $changes] against the base, $count of $::change_limit"
+  if {$count > $::change_limit} {
+    error "eco: $count cells changed against the base after $step, over the limit of $::change_limit"
+  }
+  if {[llength [dict get $changes removed]]} {
+    error "eco: $step removed cells of the base: [lrange [dict get $changes removed] 0 9]"
+  }
+  return $changes
+}
+
+# Buffers that the resizer may add in one step, as its percentage of all instances, from a share
+# of the cells still free under the limit.
+proc buffer_percent {share} {
+  set free [expr {$::change_limit - [change_count [changed_cells $::base_states \
+    [cell_states $::block]]]}]
+  return [format "%.3f" [expr {max(0.0, $share * $free * 100.0 / [llength [$::block getInsts]])}]]
+}
+
+# MISSES
+# Timed as sign-off times the func mode, with scan_en and scan_mode held low, and released again
+# where the repair leaves them free. The failing endpoints go to REPORT_DIR/NAME.rpt.
+proc timing_misses {name} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set report [open $::env(REPORT_DIR)/$name.rpt w]
+  set summary [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach {check side} {setup max hold min} {
+      # The path ends are read before any other timing call, which frees them.
+      set worst [sta::worst_slack -$side -corner $corner]
+      set total [sta::total_negative_slack -$side -corner $corner]
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+      set lines {}
+      foreach path $paths {
+        lappend lines [format "  %8.3f  %s" [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+      dict set summary $check $corner [list $worst $total [llength $lines]]
+      puts $report [format "%s %s: %d endpoints fail" $check $corner [llength $lines]]
+      puts $report [join $lines \n]
+    }
+  }
+  dict set summary electrical [electrical_misses $::env(REPORT_DIR)/${name}_electrical.rpt]
+  puts $report [format "electrical: %d slew, %d capacitance, %d fanout" \
+    {*}[dict get $summary electrical]]
+  close $report
+  if {[info exists ::env(SCAN_INPUTS_FREE)]} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  return $summary
+}
+
+# Pins over the slew, capacitance and fanout limits, counted in the violator report.
+proc electrical_misses {path} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set check ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} {
+      continue
+    }
+    if {$check ne "" && [string match "*(VIOLATED)*" $line]} {
+      dict incr counts $check
+    }
+  }
+  close $file
+  return [dict values $counts]
+}
+
+proc misses_lines {label summary} {
+  set lines {}
+  foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+      lassign [dict get $summary $check $corner] worst total count
+      lappend lines [format "%s, %s %s: WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $label \
+        $check $corner $worst $total $count]
+    }
+  }
+  lappend lines [format "%s, electrical: %d slew, %d capacitance, %d fanout misses" $label \
+    {*}[dict get $summary electrical]]
+  foreach line $lines {
+    puts "eco: $line"
+  }
+  return $lines
+}
+
+# CLOCK TREE
+# The clock nets, and the buffers and inverters that only pass a clock on, are set dont_touch
+# while the round repairs, and released before the database is written, so that the flags stay as
+# the base has them. Clock gates stay free, because the scan enable net that reaches them may be
+# buffered, and check_clock_tree fails the round if one of them changed.
+proc freeze_clock_tree {} {
+  set frozen {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend frozen $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && [clock_only $inst]} {
+        $inst setDoNotTouch 1
+        lappend frozen $inst
+      }
+    }
+  }
+  return $frozen
+}
+
+proc clock_only {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Every cell that drives a clock net, clock gates included, with the names of the clock nets.
+proc clock_tree_cells {} {
+  set cells [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set ::clock_nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set cells [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# A clock gate may get a new net on its enable or scan enable, never on a clock pin.
+proc check_clock_tree {changes states_after} {
+  foreach kind {resized moved removed} {
+    foreach name [dict get $changes $kind] {
+      if {[dict exists $::clock_cells $name]} {
+        error "eco: the repair $kind the clock tree cell $name"
+      }
+    }
+  }
+  foreach name [dict get $changes rewired] {
+    if {![dict exists $::clock_cells $name]} {
+      continue
+    }
+    set after [lindex [dict get $states_after $name] 3]
+    dict for {pin net} [lindex [dict get $::states_before $name] 3] {
+      if {[dict exists $::clock_nets $net] && (![dict exists $after $pin] ||
+          [dict get $after $pin] ne $net)} {
+        error "eco: the repair moved the clock pin $name/$pin off $net"
+      }
+    }
+  }
+}
+
+# Registers, latches and clock gates.
+set fixed_size_cells {sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_*lgcp*}
+
+# ROUND START
+# Reads the extraction of the input database, counts what earlier rounds changed, lists the misses
+# at the revision's period, and opens the incremental global route with fill taken out.
+proc begin_round {name} {
+  set ::round_name $name
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_INPUT_SPEF)_$corner.spef
+  }
+
+  set ::base_states [base_cell_states $::env(ECO_BASE_DB)]
+  set ::change_limit [expr {int(floor($::env(ECO_LIMIT_PCT) / 100.0 * [dict size $::base_states]))}]
+  check_budget "the earlier rounds"
+  set ::misses_before [timing_misses ${name}_misses_before]
+
+  remove_fillers
+  set ::states_before [cell_states $::block]
+  set ::clock_nets [dict create]
+  set ::clock_cells [clock_tree_cells]
+  set ::frozen [freeze_clock_tree]
+  # Registers and clock gates keep their size. Each is a sink or a cell of the frozen tree, and a
+  # new master moves its clock pin, so that a clock net would have to be routed again.
+  set_dont_use [get_lib_cells $::fixed_size_cells]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+}
+
+# ROUND END
+proc end_round {} {
+  global block round_name
+  check_budget "the repair"
+
+  # Legalization
+  # Cells that the round did not add or resize are locked, so that only the new and resized ones
+  # move and only their nets need new wires.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::states_before $name] &&
+        [lindex [dict get $::states_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Wires of the changed nets
+  set states_after [cell_states $block]
+  set round_changes [changed_cells $::states_before $states_after]
+  check_clock_tree $round_changes $states_after
+  set nets {}
+  foreach kind {added resized moved} {
+    foreach name [dict get $round_changes $kind] {
+      lappend nets {*}[dict values [lindex [dict get $states_after $name] 3]]
+    }
+  }
+  # A cell that only got a new net on a pin keeps its other wires, clock pins included.
+  foreach name [dict get $round_changes rewired] {
+    set before [lindex [dict get $::states_before $name] 3]
+    dict for {pin net} [lindex [dict get $states_after $name] 3] {
+      if {![dict exists $before $pin] || [dict get $before $pin] ne $net} {
+        lappend nets $net
+        if {[dict exists $before $pin]} {
+          lappend nets [dict get $before $pin]
+        }
+      }
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: the repair changed the clock net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "eco: [change_summary $round_changes] in this round, $rerouted nets rerouted"
+  global_route -end_incremental
+
+  # Detailed route
+  set route_args [list -output_drc $::env(REPORT_DIR)/${round_name}_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+
+  # Antennas
+  # Diodes may be needed again on the rerouted nets.
+  set antenna_report $::env(REPORT_DIR)/${round_name}_antennas.rpt
+  set antenna_nets [check_antennas -report_file $antenna_report]
+  for {set pass 1} {$antenna_nets > 0 && $pass <= 3} {incr pass} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args
+    set violations [drt::detailed_route_num_drvs]
+    set antenna_nets [check_antennas -report_file $antenna_report]
+  }
+
+  # Fill
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement -verbose
+  global_connect
+  foreach object $::frozen {
+    $object setDoNotTouch 0
+  }
+  set changes [check_budget "routing"]
+  write_changes $changes
+  write_db $::env(STAGE_OUTPUT)
+
+  # Summary
+  # Read back by the report of the routed round, which times it on its own extraction.
+  set lines [misses_lines "Input of $round_name" $::misses_before]
+  lappend lines "Changed by $round_name: [change_summary $round_changes],\
+    [llength [dict get $round_changes rewired]] rewired" "Nets rerouted $rerouted" \
+    "Router violations $violations" "Nets over the antenna ratio $antenna_nets"
+  set file [open $::env(REPORT_DIR)/${round_name}_summary.txt w]
+  puts $file [join $lines \n]
+  close $file
+}
+
+# Each changed cell against the base, one a line with its kind, for the record of the round.
+proc write_changes {changes} {
+  set file [open $::env(REPORT_DIR)/${::round_name}_changes.txt w]
+  foreach kind {added resized moved removed} {
+    foreach name [dict get $changes $kind] {
+      puts $file "$kind $name"
+    }
+  }
+  close $file
+}
