@@ -3,9 +3,11 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/clock_layout.tcl
 source flow/stage_report.tcl
+source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]
 
-# The routed stage's extraction, one file for each corner as sign-off scales it.
+# The routed stage's extraction, one file for each corner as sign-off scales it. The typical
+# corner is loaded for the clock pin slew, which sign-off limits there.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ROUTE_RC)_$corner.spef
 }
@@ -52,6 +54,7 @@ proc net_pins {} {
 # second round costs another detailed route.
 set hold_margin 0.1
 set changed {}
+set balance_line "Clock leaf balance not run, since nothing needed repair"
 if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0} {
   set pins_before [net_pins]
   set masters_before [dict create]
@@ -62,12 +65,18 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0} 
     -clock $::env(CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
 
-  # Sign-off holds clock pins to 150 ps at the typical corner, about 0.2 ns at the slow one. A leaf
-  # buffer legalized far from its registers (400 um in r06) misses it, and a buffer is put at the
-  # centre of its loads.
+  # The leaves are balanced again on the extraction, which differs from the global route
+  # estimate.
+  set balance_line [format \
+    "Clock leaf balance: deviation from the mean %.3f ns before, %.3f ns planned, %d buffers" \
+    {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22]]
+
+  # Sign-off holds clock pins to 150 ps at the typical corner. A leaf buffer legalized far from
+  # its registers (400 um in r06) misses it, and a buffer is put at the centre of its loads. The
+  # repair keys on 135 ps, since rerouting moves a slew by a few picoseconds.
   set late_loads [dict create]
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > 0.2} {
+    if {[clock_pin_slew $pin typ] > 0.135} {
       dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -86,9 +95,14 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0} 
     puts "eco: $count clock pins on $net get a buffer of their own"
   }
 
+  # Hold buffers are kept off paths with less than 0.2 ns of setup slack while any other fix
+  # exists. New cells are sized on placement estimates (EST-0027), so slew, capacitance and
+  # fanout are repaired again once timing is done.
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin 0
+  repair_design -slew_margin 20 -cap_margin 20
 
   # Cells that the repair did not add or resize are locked while the new ones are legalized, so
   # that only the repaired nets need new wires.
@@ -140,19 +154,14 @@ if {![llength $changed]} {
 
 write_db $::env(STAGE_OUTPUT)
 
-# PARASITICS
-# As flow/extract.tcl does, after the database is written, since extraction changes the wires.
-define_process_corner -ext_model_index 0 X
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  write_spef [file rootname $::env(STAGE_OUTPUT)]_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(STAGE_OUTPUT)]_$corner.spef
-}
-stage_report eco "extracted parasitics, capacitance x1.12 slow and x0.88 fast" [list \
-  [format "Routed stage before repair: setup %.3f ns, hold %.3f ns" $setup_before $hold_before] \
-  "Electrical misses before repair $electrical_before" "Nets rerouted [llength $changed]" \
-  "Router violations $violations" \
-  "Nets over the antenna ratio $antenna_nets"]
+# REPORT
+# The repaired database is timed on its own extraction by the final stage.
+set report [open $::env(REPORT_DIR)/eco.rpt w]
+puts $report [format "Stage eco, %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
+puts $report [format "Routed stage before repair: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+puts $report "Electrical misses before repair $electrical_before"
+puts $report $balance_line
+puts $report "Nets rerouted [llength $changed]"
+puts $report "Router violations $violations"
+puts $report "Nets over the antenna ratio $antenna_nets"
+close $report

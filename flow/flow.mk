@@ -30,7 +30,7 @@ stamp = $(shell mkdir -p $(FLOW_BUILD)/stamps; \
 # STAGE RUNNER
 define run_stage
 mkdir -p $(FLOW_BUILD)/logs $(REPORT_DIR) $(dir $(2))
-STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
+$(4) STAGE_INPUT=$(1) STAGE_OUTPUT=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(FLOW_THREADS) \
   -log $(FLOW_BUILD)/logs/$(notdir $(2)).log $(3)
 test -f $(2)
 endef
@@ -134,14 +134,20 @@ $(CTS_DB): $(CTS_TREE_DB) $(call stamp,cts,flow/config.mk flow/cts_branch.tcl $(
 	$(call run_stage,$<,$@,flow/cts_branch.tcl)
 	$(call no_unmatched_names,$@)
 
-# GLOBAL ROUTE AND ANTENNAS
+# CLOCK LEAF BALANCE, GLOBAL ROUTE AND ANTENNAS
+BALANCE_DB = $(FLOW_BUILD)/balance.odb
 GRT_DB = $(FLOW_BUILD)/grt.odb
 
 .PHONY: grt
 grt: $(GRT_DB)
 
-$(GRT_DB): export SCAN_INPUTS_FREE = 1
-$(GRT_DB): $(CTS_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(BALANCE_DB): $(CTS_DB) $(call stamp,balance,flow/config.mk flow/balance.tcl flow/clock_balance.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@
+	$(call run_stage,$<,$@,flow/balance.tcl)
+	$(call no_unmatched_names,$@)
+
+$(BALANCE_DB) $(GRT_DB): export SCAN_INPUTS_FREE = 1
+$(GRT_DB): $(BALANCE_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
 	rm -f $@
 	$(call run_stage,$<,$@,flow/grt.tcl)
 	$(call no_unmatched_names,$@)
@@ -160,33 +166,41 @@ $(ROUTE_DB): $(GRT_DB) $(call stamp,route,flow/config.mk flow/route.tcl $(STAGE_
 	$(call no_unmatched_names,$@)
 
 # PARASITICS OF THE ROUTED DATABASE
-# One extraction for each corner, named PREFIX_CORNER.spef.
+# One extraction for each corner, named PREFIX_CORNER.spef, typical included for the clock pin
+# slew.
+EXTRACT_CORNERS = slow typ fast
 ROUTE_RC = $(FLOW_BUILD)/route_rc
+ROUTE_RC_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ROUTE_RC)_$(corner).spef)
 
-$(ROUTE_RC)_slow.spef: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-$(ROUTE_RC)_slow.spef: export SPEF_PREFIX = $(ROUTE_RC)
-$(ROUTE_RC)_slow.spef: $(ROUTE_DB) $(call stamp,route_rc,flow/extract.tcl flow/load.tcl $(CONSTRAINTS))
-	rm -f $(ROUTE_RC)_*.spef
-	$(call run_stage,$<,$@,flow/extract.tcl)
+$(ROUTE_RC)_%.spef: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(ROUTE_RC)_%.spef: $(ROUTE_DB) $(call stamp,route_rc,flow/extract.tcl)
+	rm -f $@
+	$(call run_stage,$<,$@,flow/extract.tcl,EXTRACT_CORNER=$*)
 
 # TIMING REPAIR ON THE ROUTED DATABASE
 # Misses left after detailed routing are repaired on the extracted parasitics, and only the nets
 # that the repair touched are routed again.
 ECO_DB = $(FLOW_BUILD)/eco.odb
-# One extraction for each corner, named PREFIX_CORNER.spef.
 ECO_SPEF = $(FLOW_BUILD)/eco
+ECO_SPEF_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ECO_SPEF)_$(corner).spef)
 
 .PHONY: eco
 eco: $(ECO_DB)
 
 $(ECO_DB): export SCAN_INPUTS_FREE = 1
+$(ECO_DB): export CORNERS = slow typ fast
 $(ECO_DB): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(ECO_DB): export CTS_ROOT_BUF = sg13g2_buf_16
 $(ECO_DB): export ROUTE_RC := $(ROUTE_RC)
-$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC)_slow.spef $(call stamp,eco,flow/config.mk flow/eco.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
-	rm -f $@ $(ECO_SPEF)_*.spef
+$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@
 	$(call run_stage,$<,$@,flow/eco.tcl)
 	$(call no_unmatched_names,$@)
+
+$(ECO_SPEF)_%.spef: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+$(ECO_SPEF)_%.spef: $(ECO_DB) $(call stamp,eco_rc,flow/extract.tcl)
+	rm -f $@
+	$(call run_stage,$<,$@,flow/extract.tcl,EXTRACT_CORNER=$*)
 
 # FILL, NETLIST AND GDS
 FINAL_DB = $(FLOW_BUILD)/final.odb
@@ -202,7 +216,7 @@ $(FINAL_NETLIST) $(FINAL_GDS): $(FINAL_DB)
 $(FINAL_DB): export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds
 $(FINAL_DB): export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(FINAL_DB): export FINAL_SPEF := $(ECO_SPEF)
-$(FINAL_DB): $(ECO_DB) $(call stamp,final,flow/config.mk flow/finish.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(FINAL_DB): $(ECO_DB) $(ECO_SPEF_FILES) $(call stamp,final,flow/config.mk flow/finish.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
 	rm -f $@ $(FINAL_NETLIST) $(FINAL_GDS)
 	$(call run_stage,$<,$@,flow/finish.tcl)
 	$(call no_unmatched_names,$@)
