@@ -44,6 +44,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include scripts/analysis.mk
 
 # CONSTRAINTS ON THE PLACED DATABASE
 early: $(BUILD)/$(TOP)/place.odb
@@ -61,11 +62,13 @@ ci:
 
 # SIGN-OFF
 # The project's own checks run after the sign-off command, whose gate-level runs the netlist
-# figures read, and the target fails if either failed.
+# figures read, then the hand-off views, which copy sign-off's reports. The run records its
+# figures in runs/signoff.csv, and the target fails if any step failed.
 signoff: final
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 own-checks: sim-checks layout-checks
@@ -75,3 +78,7 @@ own-checks-bad: sim-checks-bad layout-checks-bad
 
 clean:
 	rm -rf $(BUILD)/*
+
+# HAND-OFF VIEWS
+# Last, since the views' rules turn on secondary expansion for every rule read after them.
+include flow/views.mk

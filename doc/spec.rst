@@ -678,6 +678,14 @@ crosses them.
   its vertical tracks, more than the half assumed for the other sums, and routing has to confirm
   it.
 
+Routing confirmed it. In the routed strip of r07 (116.92 um with the frozen RTL, halo included)
+the signal wires use 19 to 24% of the vertical Metal2 tracks and 38 to 54% of the Metal4 tracks in
+each 100 um of height between the channels, read from the routed DEF. Global route had no
+overflow there. We therefore keep the strip's width. The worst path of r07 ends in this strip,
+but its length is the distance from a channel's east end to the egress output register, which a
+wider strip would not shorten, and the width would have to come from the west strip, which holds
+two thirds of the cells.
+
 The macros block Metal1 to Metal4, so only Metal5 crosses them, and all vertical wiring stays in
 the strips.
 
@@ -875,6 +883,27 @@ The ingress input register's gate takes TREADY, which is a flop, and TVALID reac
 cfg_bready and cfg_rready reach only flop inputs. All other gates take internal registers. With
 scan_mode high, rst_core_n reaches the enable of the read data gate in ``rpe_cfg`` through the
 reset bypass and ``core_notice``. That happens only in shift, where scan_en holds every gate open.
+
+Parasitic estimates
+-------------------
+
+Repair before detailed routing works on global route parasitics, which come from per-layer
+resistance and capacitance. In r07 these read the nets over 0.2 pF at a median 0.65 of their
+extracted capacitance at the slow corner, partly because sign-off scales the extraction by 1.12
+there, and the design lost 0.27 ns of setup between global and detailed routing. The long egress
+wires in the channels were the worst, at 1.36 times the estimate in total. The clock nets agree
+within 11%. The flow therefore scales the layer capacitance by 1.12 at the slow corner and 0.88
+at the fast one from global route on, repairs setup there with 0.1 ns of margin, and leaves the
+routed database only the remainder.
+
+Sign-off extracts each corner in a session of its own. ``adjust_rc`` scales by its factor over
+that of its previous call in a session, so the flow does the same. r07's own fast extraction,
+made after the slow one in one session, held 0.79 of the nominal capacitance instead of 0.88.
+
+Hold repair keeps its buffers off paths with less than 0.2 ns of setup slack while another fix
+exists. In r07 the routed repair put 2,437 hold buffers on a 0.1 ns margin, 24 of them on paths
+with less than 0.35 ns of setup slack and one on the worst path. Almost all were short only at
+the fast corner, and most of them were scan shift neighbours and paths within one clock region.
 
 ECO margin
 ----------
