@@ -38,36 +38,30 @@ $(ECO_BUILD)/base_rc_%.spef: $(ECO_BASE_DB) $(call eco_stamp,base_rc,flow/extrac
 	$(call eco_stage,$<,$@,EXTRACT_CORNER=$*,flow/extract.tcl)
 
 # TIMING ECO ROUNDS
-# Each round repairs the routed database of the one before, on that database's extraction. Its
-# report then times it on its own extraction.
-ECO_ROUND1_DB = $(ECO_BUILD)/round1.odb
-ECO_ROUND2_DB = $(ECO_BUILD)/round2.odb
+# Round N repairs the routed database of round N-1, the first the base's, on that database's
+# extraction. Its report then times it on its own extraction.
+ECO_ROUNDS = 1 2 3 4
+ECO_LAST_ROUND = $(lastword $(ECO_ROUNDS))
+eco_input = $(if $(filter 1,$(1)),$(ECO_BUILD)/base_rc,$(ECO_BUILD)/round$(word $(1),0 $(ECO_ROUNDS)))
+eco_input_db = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(call eco_input,$(1)).odb)
 
-.PHONY: eco-round1 eco-round2 eco-revision
-eco-round1: $(ECO_BUILD)/reports/round1.rpt
-eco-round2: $(ECO_BUILD)/reports/round2.rpt
+define eco_round
+.PHONY: eco-round$(1)
+eco-round$(1): $(ECO_BUILD)/reports/round$(1).rpt
 
-$(ECO_ROUND1_DB): $(ECO_BASE_DB) $(call eco_spef_files,$(ECO_BUILD)/base_rc) $(call eco_stamp,round1,eco/round1.tcl $(ECO_SCRIPTS))
-	rm -f $@
-	$(call eco_stage,$<,$@,$(call eco_round_env,$(ECO_BUILD)/base_rc),eco/round1.tcl)
+$(ECO_BUILD)/round$(1).odb: $(call eco_input_db,$(1)) $(call eco_spef_files,$(call eco_input,$(1))) $(call eco_stamp,round$(1),eco/round$(1).tcl $(ECO_SCRIPTS))
+	rm -f $$@
+	$$(call eco_stage,$$<,$$@,$$(call eco_round_env,$(call eco_input,$(1))),eco/round$(1).tcl)
 
-$(ECO_ROUND2_DB): $(ECO_ROUND1_DB) $(call eco_spef_files,$(ECO_BUILD)/round1) $(call eco_stamp,round2,eco/round2.tcl $(ECO_SCRIPTS))
-	rm -f $@
-	$(call eco_stage,$<,$@,$(call eco_round_env,$(ECO_BUILD)/round1),eco/round2.tcl)
+$(ECO_BUILD)/round$(1)_%.spef: $(ECO_BUILD)/round$(1).odb $(call eco_stamp,round$(1)_rc,flow/extract.tcl)
+	rm -f $$@
+	$$(call eco_stage,$$<,$$@,EXTRACT_CORNER=$$*,flow/extract.tcl)
 
-$(ECO_BUILD)/round1_%.spef: $(ECO_ROUND1_DB) $(call eco_stamp,round1_rc,flow/extract.tcl)
-	rm -f $@
-	$(call eco_stage,$<,$@,EXTRACT_CORNER=$*,flow/extract.tcl)
+$(ECO_BUILD)/reports/round$(1).rpt: $(ECO_BUILD)/round$(1).odb $(call eco_spef_files,$(ECO_BUILD)/round$(1)) $(call eco_stamp,report,eco/report.tcl $(ECO_SCRIPTS))
+	$$(call eco_stage,$$<,$$@,$$(call eco_report_env,$(ECO_BUILD)/round$(1)),eco/report.tcl)
+endef
 
-$(ECO_BUILD)/round2_%.spef: $(ECO_ROUND2_DB) $(call eco_stamp,round2_rc,flow/extract.tcl)
-	rm -f $@
-	$(call eco_stage,$<,$@,EXTRACT_CORNER=$*,flow/extract.tcl)
-
-$(ECO_BUILD)/reports/round%.rpt: $(ECO_BUILD)/round%.odb $(call eco_stamp,report,eco/report.tcl $(ECO_SCRIPTS))
-	$(call eco_stage,$<,$@,$(call eco_report_env,$(ECO_BUILD)/round$*),eco/report.tcl)
-
-$(ECO_BUILD)/reports/round1.rpt: $(call eco_spef_files,$(ECO_BUILD)/round1)
-$(ECO_BUILD)/reports/round2.rpt: $(call eco_spef_files,$(ECO_BUILD)/round2)
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
 # FILL, NETLIST AND GDS
 # The base flow's finishing stage on the last round. The synthesized netlist is the base's, since
@@ -75,15 +69,16 @@ $(ECO_BUILD)/reports/round2.rpt: $(call eco_spef_files,$(ECO_BUILD)/round2)
 ECO_FINAL_DB = $(ECO_BUILD)/final.odb
 ECO_FINAL_GDS = $(ECO_BUILD)/final.gds
 
-eco-revision: $(ECO_FINAL_GDS) $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/round1.rpt $(ECO_BUILD)/reports/round2.rpt
+.PHONY: eco-revision
+eco-revision: $(ECO_FINAL_GDS) $(ECO_BUILD)/synth.v $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/reports/round$(round).rpt)
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DB)
 
 $(ECO_FINAL_DB): private export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds
 $(ECO_FINAL_DB): private export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(ECO_FINAL_DB): $(ECO_ROUND2_DB) $(call eco_spef_files,$(ECO_BUILD)/round2) $(call eco_stamp,final,flow/finish.tcl $(ECO_SCRIPTS))
+$(ECO_FINAL_DB): $(ECO_BUILD)/round$(ECO_LAST_ROUND).odb $(call eco_spef_files,$(ECO_BUILD)/round$(ECO_LAST_ROUND)) $(call eco_stamp,final,flow/finish.tcl $(ECO_SCRIPTS))
 	rm -f $@ $(ECO_BUILD)/final.v $(ECO_FINAL_GDS)
-	$(call eco_stage,$<,$@,FINAL_SPEF=$(ECO_BUILD)/round2,flow/finish.tcl)
+	$(call eco_stage,$<,$@,FINAL_SPEF=$(ECO_BUILD)/round$(ECO_LAST_ROUND),flow/finish.tcl)
 	test -f $(ECO_FINAL_GDS)
 
 $(ECO_BUILD)/synth.v: $(ECO_BASE)/synth.v

@@ -240,6 +240,60 @@ proc check_clock_tree {changes states_after} {
 # Registers, latches and clock gates.
 set fixed_size_cells {sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_*lgcp*}
 
+# SIZING
+# Each named cell gets the next drive strength of its own family, unless it is a clock tree
+# cell or keeps its size. Returns the cells resized.
+proc upsize_cells {names} {
+  set resized {}
+  foreach name $names {
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set master [get_property $cell ref_name]
+    set fixed [lmap pattern $::fixed_size_cells {string match $pattern $master}]
+    if {[dict exists $::clock_cells $name] || 1 in $fixed ||
+        ![regexp {^(sg13g2_\w+)_(\d+)$} $master -> family drive]} {
+      continue
+    }
+    set stronger {}
+    foreach lib_cell [get_lib_cells ${family}_*] {
+      if {[regexp "^${family}_(\\d+)\$" [get_name $lib_cell] -> size] && $size > $drive} {
+        lappend stronger $size
+      }
+    }
+    if {[llength $stronger]} {
+      set size [lindex [lsort -integer $stronger] 0]
+      replace_cell $cell ${family}_$size
+      puts "eco: $name from ${family}_$drive to ${family}_$size"
+      lappend resized $name
+    }
+  }
+  return $resized
+}
+
+# Drivers of the pins over a slew or capacitance limit.
+proc electrical_drivers {path} {
+  report_check_types -max_slew -max_capacitance -violators > $path
+  set drivers [dict create]
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $pin] == 1} {
+      dict set drivers [get_full_name $pin] 1
+    }
+  }
+  close $file
+  return [dict keys $drivers]
+}
+
+proc cell_of {pin_name} {
+  return [get_full_name [get_cells -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]]]
+}
+
 # ROUND START
 # Reads the extraction of the input database, counts what earlier rounds changed, lists the misses
 # at the revision's period, and opens the incremental global route with fill taken out.

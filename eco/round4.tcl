@@ -1,0 +1,23 @@
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/clock_layout.tcl
+source flow/stage_report.tcl
+source eco/steps.tcl
+set_propagated_clock [all_clocks]
+
+begin_round round4
+
+# ELECTRICAL MISSES
+set drivers [electrical_drivers $::env(REPORT_DIR)/round4_electrical_violators.rpt]
+puts "eco: [llength [upsize_cells [lmap pin $drivers {cell_of $pin}]]] drivers over their limits resized"
+check_budget "the driver sizing"
+
+# HOLD
+# The buffers that round 3 put beside the bank registers took the long wires off their outputs,
+# so the scan paths from those registers to their neighbours now arrive early. The resizer saw
+# no miss before routing, because it timed the new nets without wires.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
+check_budget "the hold repair"
+
+end_round
