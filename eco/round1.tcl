@@ -1,10 +1,4 @@
-set stage_start [clock seconds]
-set ::clock_tree_built 1
-source flow/load.tcl
-source flow/clock_layout.tcl
-source flow/stage_report.tcl
 source eco/steps.tcl
-set_propagated_clock [all_clocks]
 
 begin_round round1
 
@@ -15,8 +9,8 @@ check_budget "the electrical repair"
 # SETUP
 # The resizer times the nets that it changes without wires (EST-0027), so it sees them faster
 # than they will route. Setup gets 0.3 ns of margin for that, and the second round repairs on the
-# extraction of this one. The base's buffers stay, since a removed cell breaks the frozen
-# placement of the base.
+# extraction of this one. The base's buffers stay, so that every change is an addition, a new size
+# or a move, the three kinds that the limit counts.
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -max_buffer_percent [buffer_percent 0.4]
 check_budget "the setup repair"
 

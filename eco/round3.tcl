@@ -1,10 +1,4 @@
-set stage_start [clock seconds]
-set ::clock_tree_built 1
-source flow/load.tcl
-source flow/clock_layout.tcl
-source flow/stage_report.tcl
 source eco/steps.tcl
-set_propagated_clock [all_clocks]
 
 begin_round round3
 

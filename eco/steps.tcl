@@ -1,3 +1,13 @@
+# SESSION
+# Every round and report starts from the routed database with the revision's constraints and
+# propagated clocks.
+set stage_start [clock seconds]
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/clock_layout.tcl
+source flow/stage_report.tcl
+set_propagated_clock [all_clocks]
+
 # CELL STATES
 # Master, place and signal connections of each standard cell. Fill and decap cells are left out.
 proc cell_state {inst} {
