@@ -8,7 +8,7 @@ THREADS ?= 4
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench mutants coverage early ci signoff own-checks own-checks-bad clean
+.PHONY: all lint bench mutants coverage early ci signoff own-checks own-checks-eco own-checks-bad clean
 
 all: final
 
@@ -42,8 +42,10 @@ coverage:
 
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include scripts/eco_checks.mk
 include scripts/analysis.mk
 
 # CONSTRAINTS ON THE PLACED DATABASE
@@ -61,20 +63,33 @@ ci:
 	$(MAKE) check-placement
 
 # SIGN-OFF
-# The project's own checks run after the sign-off command, whose gate-level runs the netlist
-# figures read, then the hand-off views, which copy sign-off's reports. The run records its
+# The base at 103 MHz, then the ECO revision at 107 MHz made from its final database. For each,
+# the project's own checks run after the sign-off command, whose gate-level runs the netlist
+# figures read, then the hand-off views, which copy sign-off's reports. Both runs record their
 # figures in runs/signoff.csv, and the target fails if any step failed.
-signoff: final
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+signoff: final eco-revision
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) views VIEWS_REVISION=eco || status=1; \
 	exit $$status
 
 own-checks: sim-checks layout-checks
 
+# The revision's checks read its final database, its last round's extraction and its sign-off
+# run's gate-level figures, and its supply wiring against the base's.
+own-checks-eco:
+	$(MAKE) -k own-checks check-frozen-grid FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
+	  UTILIZATION_DB=$(ECO_BASE)/pdn.odb CLOCK_SPEF=$(ECO_BUILD)/round$(ECO_LAST_ROUND) \
+	  GATESIM_RUN=build/signoff/$(TOP)_eco SIM_OUT=build/own/eco LAYOUT_BUILD=build/own/eco/layout
+
 # Each own check on its bad inputs, which must fail it for the expected reason.
-own-checks-bad: sim-checks-bad layout-checks-bad
+own-checks-bad: sim-checks-bad layout-checks-bad check-frozen-grid-bad
 
 clean:
 	rm -rf $(BUILD)/*

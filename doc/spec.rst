@@ -751,6 +751,10 @@ is therefore built by region.
   root make it arrive about 0.85 ns before the mean register at the slow corner.
 * clk_cfg's tree is delayed at its root to the mean clk_core register at the slow corner, because
   paths between the clocks are timed as synchronous.
+* After the tree, the leaves are balanced on global route parasitics (stage ``balance``). A leaf
+  driver whose registers arrive early gets a chain of up to eight sg13g2_buf_2 ahead of it, about
+  0.14 ns each at the slow corner, to the lowest target that leaves the registers within 0.22 ns
+  of their mean. clk_cfg's root is then delayed to the new clk_core mean.
 * Register arrivals of each clock are held within 0.3 ns of their mean at each corner, the margin
   that the sign-off limits give to the registers on port paths. The project's own clock check
   reads the routed design against it.
@@ -759,6 +763,22 @@ is therefore built by region.
 One tree over the whole core (r04 and r05) put branch points on the macros, and legalizing them
 left leaf buffers up to 1 mm from their parents. Its arrivals spread over 2.0 ns at global route in
 r05, against 0.9 ns in r06 with the region roots.
+
+The tree builder balances each region's ungated registers against its clock gates with a chain of
+ten to twelve sg13g2_buf_16 delay buffers (about 1.1 ns at slow), and the gated subtrees still
+differ by up to 0.6 ns. In r07 this spread the routed registers over 0.94 ns at slow. The leaf
+balance took the spread at global route from 0.94 to 0.53 ns in r08, for 3,125 buffers and
+0.25 ns more mean insertion. A second balance on the routed extraction added 2,739 buffers and
+0.27 ns of insertion for 0.06 ns less deviation, so the flow balances once. A group of context
+table leaves stays about 0.33 ns late, and no delay pulls it in.
+
+Insertion is about 3.4 ns at slow, and only the port buffer (0.57 ns) is common to all regions.
+A path between regions therefore carries about 2.8 ns of insertion on each side that is not
+common, which the 5% derate turns into about 0.3 ns against setup. The gated branch sets the
+insertion, so it would shrink with clock gates placed among their registers and subtrees of one
+or two levels, or with a trunk shared by the regions down to the channel mouths. Neither was
+tried for the base, because the tree is frozen once the base is signed off and each change to it
+needs a routed run to judge.
 
 The early macro clock gives the read path margin and covers the macros' large hold times on B_DIN
 and the addresses (1.04 and 0.97 ns at the slow corner with real slews). The offset is sized for
@@ -820,13 +840,13 @@ Cells and nets carry 5% derates, early and late.
      - 9.709 ns
      - 9.346 ns
    * - setup uncertainty, clk_core
-     - 3%
+     - 3% of 9.709 ns
      - 0.291 ns
-     - 0.280 ns
+     - 0.291 ns
    * - setup uncertainty, clk_cfg
-     - 3%
+     - 3% of 19.418 ns
      - 0.583 ns
-     - 0.561 ns
+     - 0.583 ns
 
 Ingress inputs go straight into the input registers at the west pins, and egress outputs come
 straight from the output register at the east pins. All outputs are driven from flops.
@@ -909,9 +929,9 @@ ECO margin
 ----------
 
 The ECO to 107 MHz may change at most 3% of the standard-cell instances and nothing in the clock
-tree. A register-to-register path loses the period difference less the smaller uncertainty,
-0.363 - 0.011 = 0.352 ns, and a port path loses less, because its budget scales with the period.
-The base flow therefore repairs setup with a margin of 0.4 ns, so that most paths already meet
+tree. A register-to-register path loses the whole period difference of 0.363 ns, since the
+revision keeps the base's setup uncertainty (section ECO revision), and a port path loses less,
+because its budget scales with the period. The base flow therefore repairs setup with a margin of 0.4 ns, so that most paths already meet
 107 MHz when the base is signed off at 103 MHz, and the ECO only has the remainder to mend.
 
 The trial placement (r03) meets 103 MHz with a WNS of +0.157 ns and a TNS of 0 at the slow corner
@@ -1296,15 +1316,217 @@ ECO revision
 ============
 
 The next stepping runs the core at 107 MHz (9.346 ns, clk_cfg 18.692 ns), 3.9% up, with the same
-budget percentages. The revision is made by timing ECO rounds, each a script on the routed base
-database.
+budget percentages. The revision is made from the base's final database by timing ECO rounds,
+each a script on the routed database of the round before, and it has its own sign-off
+configuration with the same limits.
 
-* The macros, the pins, the power grid and the clock tree are frozen.
-* The logic does not change, and the ECO netlist is proved equivalent to the frozen RTL.
-* At most 3% of the standard-cell instances may be resized, added or moved, counted against the
-  base's final instance count. At the 48,250 placed cells of the trial placement (r03) that is
-  about 1,450, and the clock tree and repair will raise the final count.
-* The revision has its own sign-off configuration, with the same limits, a ``[frozen]`` table and
-  its own targets.
+* The macros, the pins and their order, the outline, the power grid and the clock tree (clock
+  nets, clock buffers, clock gates and the macro branch) are frozen.
+* The logic does not change. The rounds only resize cells, add buffers and swap like pins, so the
+  synthesized netlist of the base stands for the revision.
+* At most 3% of the standard-cell instances may be added, resized or moved, counted against the
+  base's final database. Run r07 has 56,817 standard cells, fill and decap aside, so the limit is
+  1,704. A cell that is both resized and moved counts twice.
 
-The ECO margin of the base flow is derived under Timing budget.
+Setup uncertainty
+-----------------
+
+The locked limits hold the setup uncertainty of clk_core in func mode to at least 0.2913 ns, which
+is 3% of the base period, and the same limits hold both revisions. 3% of 9.346 ns would be
+0.2804 ns, 11 ps under that bar, so the revision keeps the base's uncertainty. The constraints
+derive it from ``UNCERTAINTY_PERIOD_NS``, which the revision sets to 9.709 beside
+``CORE_PERIOD_NS`` = 9.346.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Setup uncertainty
+     - 103 MHz
+     - 107 MHz
+   * - clk_core
+     - 0.2913 ns
+     - 0.2913 ns
+   * - clk_cfg
+     - 0.5826 ns
+     - 0.5826 ns
+
+A register-to-register path therefore loses the whole period difference of 0.363 ns, and not the
+0.352 ns of the ECO margin under Timing budget. A port path loses less, because its budget moves
+with the period. An ingress path keeps 55% of the period and loses 0.200 ns.
+
+Rounds
+------
+
+Every round is a Tcl script in ``eco/`` on the routed database of the round before, and a make
+stage keyed on the content of its inputs. ``ECO_BASE`` names the base's build folder (by default
+the base flow's) and ``ECO_BUILD`` the revision's (``build/corvus_rpe_eco``). A round goes
+through these steps:
+
+* It reads the extraction of its input database at the slow and fast corners, one extraction
+  session for each corner as sign-off scales it (capacitance x1.12 slow, x0.88 fast).
+* It lists every setup and hold endpoint that fails at 9.346 ns and every slew, capacitance and
+  fanout miss, in func mode with scan_en and scan_mode held low.
+* It takes out the fill, repairs, and legalizes the new and resized cells with every other cell
+  locked.
+* It removes the wires of each net whose pins changed, then runs the incremental global route, the
+  detailed route and up to three passes of antenna repair, and puts the fill back.
+
+The clock nets and the cells that only pass a clock on are dont_touch during the repair.
+Registers, latches and clock gates keep their size, since a new master moves a clock pin and its
+clock net would have to be routed again. A round stops with an error before it writes a database
+when the cells changed against the base pass the limit, when a cell of the base is removed, or
+when a clock tree cell is resized, moved or loses a clock net. A report stage then times the
+routed round on its own extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Round
+     - Repair
+     - Reason
+   * - 1
+     - ``repair_design``, then ``repair_timing`` for setup with 0.3 ns of margin and for hold
+       with 0.1 ns
+     - The resizer times the nets that it changes without wires, so its setup figure is
+       optimistic until they are routed.
+   * - 2
+     - ``repair_design``, the next drive strength for each driver still over a slew or
+       capacitance limit, then setup and hold with 0.1 ns of margin
+     - ``repair_design`` does not mend misses on nets that it leaves unchanged, which only the
+       extraction shows.
+   * - 3
+     - The next drive strength for every cell on a failing setup path whose output slews over
+       0.8 ns, and a buf_4 beside each driver over a limit that cannot be sized up
+     - The resizer did not size up the small repair buffers that drive the long egress wires. The
+       registers keep their size, and o21ai has one size only.
+   * - 4
+     - The next drive strength for drivers over a limit, then hold with 0.1 ns of margin
+     - The buffers of round 3 took the long wires off the bank registers' outputs, so scan paths
+       to their neighbours arrive early.
+
+The last round is followed by the base flow's finishing stage (fill, netlist, GDS). Sign-off runs
+on ``signoff/corvus_rpe_eco.toml``. Its ``[frozen]`` table compares the revision's final database
+with the base's and keeps ports, pins, pin order, outline, clock tree and logic, and the wires on
+TopMetal1 and TopVia1, which carry only the grid. The grid's Metal1 rails and Metal5 straps share
+their layers with signal wires, so the project's own grid check (``make check-frozen-grid``)
+compares every special wire of VDD and VSS with the base's. The configuration's goals are a
+period of at most 9.346 ns and at most 1,704 cells added, resized or moved.
+
+Trial e01 on r07
+----------------
+
+The e01 trial on r07 ran the four rounds on a copy of r07's final database. At 9.346 ns, r07 fails
+setup at 308 endpoints at the slow corner, by up to 0.683 ns and 59.271 ns in all. The worst are
+the egress data registers behind the flush data, the head slot's clock gate enable in ingress port
+0, and the crossbar's bank 0 and bank 3 data registers. Hold is met at both corners. The slow
+corner also shows 6 slew, 27 capacitance and 1 fanout misses, which r07 already had at 9.709 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 15 15 15 15 15
+
+   * - 9.346 ns
+     - r07
+     - round 1
+     - round 2
+     - round 3
+     - round 4
+   * - setup WNS, slow
+     - -0.683 ns
+     - -0.099 ns
+     - -0.122 ns
+     - +0.108 ns
+     - +0.108 ns
+   * - setup TNS, slow
+     - -59.271 ns
+     - -0.148 ns
+     - -0.234 ns
+     - 0
+     - 0
+   * - failing setup endpoints
+     - 308
+     - 2
+     - 2
+     - 0
+     - 0
+   * - hold WNS, slow and fast
+     - 0.111, 0.063 ns
+     - 0.138, 0.095 ns
+     - 0.138, 0.100 ns
+     - -0.040, -0.120 ns
+     - 0.138, 0.100 ns
+   * - slew, capacitance, fanout misses (slow)
+     - 6, 27, 1
+     - 4, 24, 0
+     - 4, 13, 0
+     - 0, 1, 0
+     - 0, 0, 0
+   * - cells added, resized, moved against r07
+     - 0
+     - 149, 138, 64
+     - 165, 152, 68
+     - 180, 158, 71
+     - 184, 159, 71
+   * - counted of 1,704
+     - 0
+     - 351
+     - 385
+     - 409
+     - 414
+
+* Round 1 closed all but two setup endpoints, ``egr_tdata[88]`` and ``egr_tdata[89]``, with 13
+  buffers from ``repair_design``, 131 hold buffers, 138 resized cells and 5 antenna diodes. 64 of
+  the resized cells moved when they were legalized, and 618 nets were rerouted.
+* Round 2 sized up 14 repair buffers over their capacitance limit and added 13 hold buffers.
+  ``repair_timing`` resized only 4 cells and left both egress endpoints, which lost another
+  23 ps on the rerouted wires.
+* Round 3 met setup. The two egress paths run from ``g_bank[3].u_bank/flush_valid`` through a
+  buf_2 (``u_egress/place16939``) into 0.48 pF of wire and a nand4_1 with 1.5 ns of input slew.
+  Three such buffers went up one size, and 12 buf_4 were put beside the registers and o21ai cells
+  over their limits. That left one capacitance miss at 0.31 pF against 0.30 pF, and broke hold on
+  four scan paths in bank 0 and bank 1 (``read_data[6]`` at -0.120 ns, fast corner).
+* Round 4 sized up the last driver over its limit (``u_egress/place16812``, buf_1 to buf_2) and
+  added 4 hold buffers on those scan paths. Every figure that the rounds measure is then met at
+  9.346 ns, with 414 cells changed against r07, 24% of the limit.
+
+The round figures come from each round's report, on its own extraction. Sign-off was run with
+``--only timing,frozen,goals`` on the e01 result of round 2 and on the e01 final database after
+round 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sign-off, 9.346 ns
+     - after round 2
+     - after round 4
+   * - slack
+     - fail, setup -0.122 ns (2 of 21,581 endpoints, func, slow)
+     - pass, setup +0.108 ns, hold +0.092 ns
+   * - electrical
+     - fail, 4 slew and 13 capacitance pins (slow)
+     - pass
+   * - clocks
+     - fail, one clock pin at 159 ps (typical)
+     - fail, the same pin
+   * - frozen, sdc, constrained, exceptions, corners, parasitics
+     - pass
+     - pass
+   * - cells added, resized, moved
+     - 158, 152, 68 (378)
+     - 174, 159, 71 (404)
+
+Sign-off's slack equals the rounds' own figure. Its count of added cells leaves out the antenna
+diodes (10 after round 4), which the rounds count, so the rounds' budget is slightly stricter.
+The clock pin (``g_bank[0].u_bank/read_sel_result``, 159 ps against 150 ps) is r07's own miss,
+and the frozen tree keeps it in the revision. It has to be mended in the base. Both runs met the
+period and change goals. The project's grid check found the supply wiring of e01 equal to r07's
+on all eight of its layers. The locked goals on the bench's fold and egress rates and on the die
+area need checks that these runs left out, so they read as errors here.
+
+Not run on the trial: the rest of the sign-off run (equivalence with the RTL, the gate-level
+bench, placement and routing checks, DRC, LVS, power and IR drop). The base that the trial started
+from misses 103 MHz itself, and its next run will change the cells that the rounds meet, so the
+rounds' margins and the number of rounds are to be checked again on it.
