@@ -97,6 +97,39 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 56,817
      - 1,226,032
      - repair on sign-off's parasitics; flow and sign-off slack equal
+   * - r07e
+     - 2
+     - GDS stage trial (r07 routed, new routed repair)
+     - -0.083
+     - -0.089
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 58,758
+     - 1,240,616
+     - clock leaves balanced on the extraction; no sign-off run
+   * - r08
+     - 2
+     - GDS stage trial (r07 placement and tree)
+     - -0.388
+     - -0.896
+     - +0.051 (fast)
+     - 0
+     - 0 router violations
+     - 62,236
+     - 1,272,687
+     - leaf balance at global route; a 2.0 ns slew on the worst path; no sign-off run
+   * - r09
+     - 2
+     - GDS, make signoff from a clean checkout (b719f8a)
+     - -0.031
+     - -0.031
+     - +0.039 (fast)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 61,804
+     - 1,269,191
+     - SIGNOFF FAIL: setup and electrical open, a stale pending row failed clocks
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -105,5 +138,5 @@ where sign-off scales the capacitance by 1.12 at the slow corner, so r06 lists b
 the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
-beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run, as
-``signoff run signoff/corvus_rpe.toml --record`` writes them.
+beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run of each revision, as
+``signoff run signoff/NAME.toml --record`` writes them (r09 for the base).

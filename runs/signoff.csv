@@ -4,16 +4,16 @@ corvus_rpe,bench_egress_rate,1
 corvus_rpe,bench_flush_latency,12
 corvus_rpe,bench_fold_rate,3.864
 corvus_rpe,bench_narrow_fold_rate,3.487
-corvus_rpe,cell_area_um2,1.22603e+06
+corvus_rpe,cell_area_um2,1.26919e+06
 corvus_rpe,core_area_um2,9.21727e+06
 corvus_rpe,die_area_um2,9.35202e+06
-corvus_rpe,excepted_endpoints,11668
+corvus_rpe,excepted_endpoints,11666
 corvus_rpe,exceptions,6
-corvus_rpe,hold_slack_ns,0.06331
+corvus_rpe,hold_slack_ns,0.039047
 corvus_rpe,max_delays_ns,69.127
 corvus_rpe,period_ns,9.709
-corvus_rpe,power_mw,237.913
-corvus_rpe,setup_slack_ns,-0.319907
+corvus_rpe,power_mw,247.577
+corvus_rpe,setup_slack_ns,-0.030797
 corvus_rpe,synth_cells,42806
-corvus_rpe,timed_endpoints,55144
-corvus_rpe,wire_length_um,6.24579e+06
+corvus_rpe,timed_endpoints,55143
+corvus_rpe,wire_length_um,6.34401e+06

@@ -68,8 +68,9 @@ layers = ["TopMetal1", "TopVia1"]
 figure = "period_ns"
 max = 9.346
 
-# At most 3% of the base's 56,817 standard cells may be added, resized or moved.
+# At most 3% of the base's 61,804 standard cells (run r09, fill aside) may be added, resized or
+# moved.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1704
+max = 1854
