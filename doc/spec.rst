@@ -754,7 +754,7 @@ is therefore built by region.
 * After the tree, the leaves are balanced on global route parasitics (stage ``balance``). A leaf
   driver whose registers arrive early gets a chain of up to eight sg13g2_buf_2 ahead of it, about
   0.14 ns each at the slow corner, to the lowest target that leaves the registers within 0.22 ns
-  of their mean. clk_cfg's root is then delayed to the new clk_core mean.
+  of their mean. The routed repair balances the leaves once more on the extraction.
 * Register arrivals of each clock are held within 0.3 ns of their mean at each corner, the margin
   that the sign-off limits give to the registers on port paths. The project's own clock check
   reads the routed design against it.
@@ -768,9 +768,12 @@ The tree builder balances each region's ungated registers against its clock gate
 ten to twelve sg13g2_buf_16 delay buffers (about 1.1 ns at slow), and the gated subtrees still
 differ by up to 0.6 ns. In r07 this spread the routed registers over 0.94 ns at slow. The leaf
 balance took the spread at global route from 0.94 to 0.53 ns in r08, for 3,125 buffers and
-0.25 ns more mean insertion. A second balance on the routed extraction added 2,739 buffers and
-0.27 ns of insertion for 0.06 ns less deviation, so the flow balances once. A group of context
-table leaves stays about 0.33 ns late, and no delay pulls it in.
+0.25 ns more mean insertion. The second balance on the routed extraction took the largest
+deviation from 0.416 to 0.337 ns in r09, for 3,277 buffers and 0.27 ns more insertion. Without
+it (r12) the routed registers spread over 0.78 ns and setup missed by 0.53 ns, so it stays. A
+group of context table leaves stays about 0.33 ns late, and no delay pulls it in. clk_cfg keeps
+the alignment of the tree stage and arrives about 0.47 ns before the clk_core mean at slow in r09;
+the paths between the clocks meet.
 
 Insertion is about 3.4 ns at slow, and only the port buffer (0.57 ns) is common to all regions.
 A path between regions therefore carries about 2.8 ns of insertion on each side that is not

@@ -130,6 +130,28 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 61,804
      - 1,269,191
      - SIGNOFF FAIL: setup and electrical open, a stale pending row failed clocks
+   * - r11
+     - 2
+     - GDS stage trial (r07 placement and tree)
+     - -1.543
+     - -364.852
+     - -0.103 (fast)
+     - 0
+     - 0 router violations
+     - 60,781
+     - 1,272,524
+     - 1.0 ns slew target also in the routed repair; no sign-off run
+   * - r12
+     - 2
+     - GDS stage trial (r11 routed)
+     - -0.527
+     - -1.553
+     - +0.003 (fast)
+     - 0
+     - 0 router violations
+     - 60,268
+     - 1,266,335
+     - routed repair without the target and without a second balance; no sign-off run
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
