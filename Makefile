@@ -82,10 +82,12 @@ signoff: final eco-revision
 own-checks: sim-checks layout-checks
 
 # The revision's checks read its final database, its last round's extraction and its sign-off
-# run's gate-level figures, and its supply wiring against the base's.
+# run's gate-level figures, and its supply wiring against the base's. The chains are the base's,
+# since the rounds leave them as stitched.
 own-checks-eco:
 	$(MAKE) -k own-checks check-frozen-grid FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
-	  UTILIZATION_DB=$(ECO_BASE)/pdn.odb CLOCK_SPEF=$(ECO_BUILD)/round$(ECO_LAST_ROUND) \
+	  UTILIZATION_DB=$(ECO_BASE)/pdn.odb SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \
+	  CLOCK_SPEF=$(ECO_BUILD)/round$(ECO_LAST_ROUND) \
 	  GATESIM_RUN=build/signoff/$(TOP)_eco SIM_OUT=build/own/eco LAYOUT_BUILD=build/own/eco/layout
 
 # Each own check on its bad inputs, which must fail it for the expected reason.

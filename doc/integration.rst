@@ -6,11 +6,13 @@ Corvus-RPE is one flat hard block, ``corvus_rpe``, with its sixteen SRAM macros 
 in two revisions that share pins, outline, power grid and clock tree: the base revision at
 103 MHz and the ECO revision at 107 MHz. The ports and registers are specified in the Corvus-RPE
 interface document, and the design behind them in the Corvus-RPE specification. Figures below
-come from run r07 of the base revision unless a row says otherwise.
+come from run r07 of the base revision unless a row says otherwise. Pins, outline, power grid and
+scan chains are the same in every routed run since r05, and the clock, IR and power figures are
+from r09, the clean build that both revisions are made from.
 
-The base revision is not signed off yet. In r07 it misses setup by 0.320 ns at the slow corner in
-func mode. Its views have been written from r07 in a trial build (run record r07: hand-off views),
-and those of the ECO revision not yet.
+The base revision is not signed off. In r09 it misses setup by 0.031 ns at one endpoint at the
+slow corner in func mode, and 14 slew and 22 capacitance pins are over their limits. Its views
+were written by ``make signoff`` in r09. The ECO revision's status is given in the README.
 
 Outline and pins
 ================
@@ -115,7 +117,8 @@ from the hold margin of those paths.
 
 Inside the block, the clk_cfg tree is delayed at its root to match the mean clk_core register at
 the slow corner.
-The mean register arrival from each port is given below (sign-off, r07). The timing views count
+The mean register arrival from each port is given below (own clock check on the final
+extraction of r09, the base that both revisions share, since the tree is frozen for the ECO). The timing views count
 it into every arc, so the chip balances its own tree against the views and not against the
 ports.
 
@@ -128,13 +131,13 @@ ports.
      - typical
      - fast
    * - clk_core
-     - 3.339 ns
-     - 2.131 ns
-     - 1.458 ns
+     - 3.551 ns
+     - 2.253 ns
+     - 1.535 ns
    * - clk_cfg
-     - 3.256 ns
-     - 2.043 ns
-     - 1.369 ns
+     - 3.086 ns
+     - 1.943 ns
+     - 1.308 ns
 
 Resets
 ======
@@ -286,15 +289,15 @@ and its measured drop is far below that.
      - Share of 1.2 V
      - Conditions
    * - VDD
-     - 1.95 mV
-     - 0.163%
-     - 237.9 mW on the sustained workload at 103 MHz, typical corner, r07
+     - 1.80 mV
+     - 0.150%
+     - 247.6 mW on the sustained workload at 103 MHz, typical corner, r09
    * - VSS
-     - 1.43 mV
-     - 0.119%
+     - 1.57 mV
+     - 0.131%
      - as for VDD
 
-We claim 0.5% (6 mV) of each rail as the block's share, three times the measured drop. The ECO
+We claim 0.5% (6 mV) of each rail as the block's share, more than three times the measured drop. The ECO
 revision should draw about 4% more power, in proportion to its clock, which stays well inside that
 share, and its own sign-off run measures it. The chip's grid from its bumps down to the TopMetal1 straps
 keeps the rest of the chip's limit, 2.5% at 3%.
