@@ -13,6 +13,10 @@ related_clocks = [["clk_cfg", "clk_core"]]
 build = "build/corvus_rpe_eco"
 base = "build/corvus_rpe"
 
+# The workload runs the bench's clocks at the revision's period, as sign-off's power check asks.
+[power]
+workload = "test=workload +period_ns=9.346"
+
 [files]
 synth = "$build/synth.v"
 odb = "$build/final.odb"
