@@ -1533,3 +1533,19 @@ Not run on the trial: the rest of the sign-off run (equivalence with the RTL, th
 bench, placement and routing checks, DRC, LVS, power and IR drop). The base that the trial started
 from misses 103 MHz itself, and its next run will change the cells that the rounds meet, so the
 rounds' margins and the number of rounds are to be checked again on it.
+
+Result on the clean base (e02)
+------------------------------
+
+The same four rounds ran on r09, the clean build of the base, whose 61,804 standard cells allow
+1,854 changes. At 9.346 ns r09 fails 60 endpoints at the slow corner, worst -0.394 ns, and carries
+14 slew and 22 capacitance misses of its own.
+
+* Round 1 left 113 endpoints failing after routing, worst -0.564 ns. A hold cell of 0.93 ns went
+  onto the staged mask's path into the context entries' clock gate enables.
+* Round 2 met setup everywhere (+0.144 ns) and left three capacitance misses.
+* Round 3 cleared them and broke hold on one scan path by 29 ps, which round 4 mended.
+
+The revision ends with setup +0.143 ns and hold +0.100 ns in sign-off's slack check, no
+electrical miss, and 744 cells changed (551 added, 129 resized, 64 moved), 40% of the limit.
+Sign-off's figures and the open items are in the run record e02 and the README.
