@@ -152,6 +152,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 60,268
      - 1,266,335
      - routed repair without the target and without a second balance; no sign-off run
+   * - e02
+     - 2
+     - 107 MHz ECO revision of r09, four rounds, whole sign-off run
+     - +0.143 (at 9.346 ns)
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router violations
+     - 62,355
+     - 1,278,517
+     - slack, electrical, clocks and frozen pass; power workload at the wrong period
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
