@@ -63,18 +63,29 @@ ci:
 	$(MAKE) check-placement
 
 # SIGN-OFF
-# The base at 103 MHz, then the ECO revision at 107 MHz made from its final database. For each,
-# the project's own checks run after the sign-off command, whose gate-level runs the netlist
-# figures read, then the hand-off views, which copy sign-off's reports. Both runs record their
-# figures in runs/signoff.csv, and the target fails if any step failed.
+# The base at 103 MHz, and the ECO revision at 107 MHz made from its final database, side by side
+# once the base is built. For each, the project's own checks run after the sign-off command, whose
+# gate-level runs the netlist figures read, then the hand-off views, which copy sign-off's
+# reports. Both runs record their figures in runs/signoff.csv, and the target fails if any step
+# of either failed.
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_ARGS ?= --record --release
 
-signoff: final eco-revision
+.PHONY: signoff-base signoff-eco
+
+signoff: final
+	$(MAKE) -k -j 2 signoff-base signoff-eco
+
+signoff-base: final
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) views || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
+	exit $$status
+
+signoff-eco: eco-revision
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	$(MAKE) views VIEWS_REVISION=eco || status=1; \
 	exit $$status

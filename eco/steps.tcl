@@ -86,7 +86,7 @@ proc check_budget {step} {
   set changes [changed_cells $::base_states [cell_states $::block]]
   set count [change_count $changes]
   puts "eco: after $step, [change_summary $changes] against the base, $count of $::change_limit"
-  if {$count > $::change_limit} {
+  if {$::change_limit ne "none" && $count > $::change_limit} {
     error "eco: $count cells changed against the base after $step, over the limit of $::change_limit"
   }
   if {[llength [dict get $changes removed]]} {
@@ -98,6 +98,9 @@ proc check_budget {step} {
 # Buffers that the resizer may add in one step, as its percentage of all instances, from a share
 # of the cells still free under the limit.
 proc buffer_percent {share} {
+  if {$::change_limit eq "none"} {
+    return 100
+  }
   set free [expr {$::change_limit - [change_count [changed_cells $::base_states \
     [cell_states $::block]]]}]
   return [format "%.3f" [expr {max(0.0, $share * $free * 100.0 / [llength [$::block getInsts]])}]]
@@ -130,14 +133,40 @@ proc timing_misses {name} {
   dict set summary electrical [electrical_misses $::env(REPORT_DIR)/${name}_electrical.rpt]
   puts $report [format "electrical: %d slew, %d capacitance, %d fanout" \
     {*}[dict get $summary electrical]]
+
+  # Shift mode's paths
+  # With scan_en and scan_mode free, the scan paths between neighbouring flops are timed as well.
+  # Their hold does not depend on the period, so this covers shift mode's hold.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  foreach corner $::env(CORNERS) {
+    set worst [sta::worst_slack -min -corner $corner]
+    set total [sta::total_negative_slack -min -corner $corner]
+    set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+    dict set summary scan_hold $corner [list $worst $total [llength $paths]]
+    puts $report [format "hold %s, scan inputs free: %d endpoints fail" $corner [llength $paths]]
+  }
   close $report
-  if {[info exists ::env(SCAN_INPUTS_FREE)]} {
-    unset_case_analysis [get_ports {scan_en scan_mode}]
+  if {![info exists ::env(SCAN_INPUTS_FREE)]} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
   }
   return $summary
 }
 
-# Pins over the slew, capacitance and fanout limits, counted in the violator report.
+# No setup or hold miss at any corner, and no electrical miss.
+proc no_misses {summary} {
+  foreach corner $::env(CORNERS) {
+    foreach check {setup hold scan_hold} {
+      if {[lindex [dict get $summary $check $corner] 2] > 0} {
+        return 0
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}[dict get $summary electrical]] == 0}]
+}
+
+# Pins over the slew, capacitance and fanout limits, counted in the violator report. Antenna
+# diodes count as capacitance and not as fanout, as sign-off counts them.
 proc electrical_misses {path} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
   set counts [dict create slew 0 capacitance 0 fanout 0]
@@ -147,9 +176,18 @@ proc electrical_misses {path} {
     if {[regexp {^max (slew|capacitance|fanout)} $line -> check]} {
       continue
     }
-    if {$check ne "" && [string match "*(VIOLATED)*" $line]} {
-      dict incr counts $check
+    if {$check eq "" || ![string match "*(VIOLATED)*" $line]} {
+      continue
     }
+    if {$check eq "fanout" && [regexp {^(\S+)\s+(\d+)\s} $line -> name limit]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      set diodes [get_cells -quiet -of_objects $loads -filter "ref_name == sg13g2_antennanp"]
+      if {[llength $loads] - [llength $diodes] <= $limit} {
+        continue
+      }
+    }
+    dict incr counts $check
   }
   close $file
   return [dict values $counts]
@@ -163,6 +201,9 @@ proc misses_lines {label summary} {
       lappend lines [format "%s, %s %s: WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $label \
         $check $corner $worst $total $count]
     }
+    lassign [dict get $summary scan_hold $corner] worst total count
+    lappend lines [format "%s, hold %s with scan inputs free: WNS %.3f ns, %d endpoints failing" \
+      $label $corner $worst $count]
   }
   lappend lines [format "%s, electrical: %d slew, %d capacitance, %d fanout misses" $label \
     {*}[dict get $summary electrical]]
@@ -249,6 +290,7 @@ proc check_clock_tree {changes states_after} {
 
 # Registers, latches and clock gates.
 set fixed_size_cells {sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_*lgcp*}
+set round_fill 1
 
 # SIZING
 # Each named cell gets the next drive strength of its own family, unless it is a clock tree
@@ -300,6 +342,53 @@ proc electrical_drivers {path} {
   return [dict keys $drivers]
 }
 
+# Each failing setup path at the slow corner is walked in func mode, and every cell on it whose
+# output slews over the given limit gets the next drive strength. Returns the cells resized.
+proc upsize_slow_stages {slew_limit} {
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set path_pins {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      lappend path_pins [get_full_name [get_property $point pin]]
+    }
+  }
+  set slow_cells [dict create]
+  foreach name [lsort -unique $path_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "output" &&
+        [get_property $pin slew_max] > $slew_limit} {
+      dict set slow_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  if {[info exists ::env(SCAN_INPUTS_FREE)]} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  return [upsize_cells [dict keys $slow_cells]]
+}
+
+# A driver over its slew or capacitance limit that can be sized up is, and one that cannot (a
+# register, which keeps its size, or a cell that has no larger size) gets a buf_4 beside it that
+# takes over its loads.
+proc relieve_drivers {report} {
+  set drivers [electrical_drivers $report]
+  set resized [upsize_cells [lmap pin $drivers {cell_of $pin}]]
+  set buffered 0
+  foreach pin_name $drivers {
+    set name [cell_of $pin_name]
+    if {$name in $resized || [dict exists $::clock_cells $name]} {
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name eco_drive \
+      -net_name eco_drive -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    puts "eco: $pin_name gets a buffer beside it"
+    incr buffered
+  }
+  puts "eco: [llength $resized] drivers over their limits resized, $buffered buffered"
+}
+
 proc cell_of {pin_name} {
   return [get_full_name [get_cells -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]]]
 }
@@ -308,16 +397,27 @@ proc cell_of {pin_name} {
 # Reads the extraction of the input database, counts what earlier rounds changed, lists the misses
 # at the revision's period, and opens the incremental global route with fill taken out.
 proc begin_round {name} {
+  open_round $name
+  begin_repair
+}
+
+# Without ECO_LIMIT_PCT the changes are counted against ECO_BASE_DB and not limited.
+proc open_round {name} {
   set ::round_name $name
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_INPUT_SPEF)_$corner.spef
   }
 
   set ::base_states [base_cell_states $::env(ECO_BASE_DB)]
-  set ::change_limit [expr {int(floor($::env(ECO_LIMIT_PCT) / 100.0 * [dict size $::base_states]))}]
+  set ::change_limit none
+  if {[info exists ::env(ECO_LIMIT_PCT)]} {
+    set ::change_limit [expr {int(floor($::env(ECO_LIMIT_PCT) / 100.0 * [dict size $::base_states]))}]
+  }
   check_budget "the earlier rounds"
   set ::misses_before [timing_misses ${name}_misses_before]
+}
 
+proc begin_repair {} {
   remove_fillers
   set ::states_before [cell_states $::block]
   set ::clock_nets [dict create]
@@ -411,9 +511,12 @@ proc end_round {} {
   }
 
   # Fill
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  check_placement -verbose
-  global_connect
+  # Rounds before the finishing stage leave it to that stage.
+  if {$::round_fill} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+  }
   foreach object $::frozen {
     $object setDoNotTouch 0
   }

@@ -13,7 +13,8 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_CELL).lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 
 # CORNERS
-export CORNERS = slow fast
+# Typical is timed too, for the clock pin slew that sign-off limits there.
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

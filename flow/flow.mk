@@ -9,6 +9,8 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export FLOW_THREADS
 export REPORT_DIR = $(FLOW_BUILD)/reports
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export CTS_ROOT_BUF = sg13g2_buf_16
 
 ORFS_WORK = $(CURDIR)/$(FLOW_BUILD)/orfs
 ORFS_NETLIST = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
@@ -22,10 +24,18 @@ CONSTRAINTS = $(SDC_FILE) constraints/corvus_rpe.common.tcl
 
 # STAGE INPUTS
 # A checkout is laid anew with fresh dates, so each stage depends on a stamp of its inputs'
-# content, which is rewritten only when that content changes.
+# content and its settings, which is rewritten only when they change.
 stamp = $(shell mkdir -p $(FLOW_BUILD)/stamps; \
-  sum=$$(cat $(2) | sha256sum); file=$(FLOW_BUILD)/stamps/$(1); \
+  sum=$$({ cat $(2); echo '$(3)'; } | sha256sum); file=$(FLOW_BUILD)/stamps/$(1); \
   [ -f $$file ] && [ "$$(cat $$file)" = "$$sum" ] || echo "$$sum" > $$file; echo $$file)
+
+# STAGE SETTINGS
+# A stage's own settings are given on its command line, where make's dry run shows them. Exported
+# on the target, they would reach every stage that make builds on the way, and a database would
+# depend on the goal that make was given.
+REPAIR_SETTINGS = SCAN_INPUTS_FREE=1
+CTS_SETTINGS = $(REPAIR_SETTINGS) CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" \
+  CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=400
 
 # STAGE RUNNER
 define run_stage
@@ -39,9 +49,6 @@ endef
 define no_unmatched_names
 ! grep -E "STA-[0-9]+\].* not found" $(FLOW_BUILD)/logs/$(notdir $(1)).log
 endef
-
-# The repair steps see scan_en and scan_mode free, so that both trees are buffered.
-$(FLOORPLAN_DB) $(PDN_DB) $(PLACE_DB) $(GLOBAL_DB): export SCAN_INPUTS_FREE = 1
 
 # SYNTHESIS
 .PHONY: synth
@@ -57,39 +64,38 @@ $(SYNTH_NETLIST): $(call stamp,synth,$(VERILOG_FILES) $(CONSTRAINTS) flow/config
 .PHONY: floorplan
 floorplan: $(PDN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,floorplan,flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/load.tcl $(CONSTRAINTS))
+# The repair steps see scan_en and scan_mode free, so that both trees are buffered.
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(call stamp,floorplan,flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/load.tcl $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/floorplan.tcl)
+	$(call run_stage,$<,$@,flow/floorplan.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
 
-$(PDN_DB): $(FLOORPLAN_DB) $(call stamp,pdn,flow/pdn.tcl)
+$(PDN_DB): $(FLOORPLAN_DB) $(call stamp,pdn,flow/pdn.tcl,$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/pdn.tcl)
+	$(call run_stage,$<,$@,flow/pdn.tcl,$(REPAIR_SETTINGS))
 
 # PLACEMENT
 .PHONY: place
 place: $(PLACE_DB) $(REPORT_DIR)/place.rpt
 
-$(PLACE_DB): $(PDN_DB) $(call stamp,place,flow/config.mk flow/place.tcl flow/stitch.tcl $(CONSTRAINTS))
+$(PLACE_DB): $(PDN_DB) $(call stamp,place,flow/config.mk flow/place.tcl flow/stitch.tcl $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/place.tcl)
+	$(call run_stage,$<,$@,flow/place.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
 
 # The report reads the func constraints as sign-off does, with scan_en and scan_mode held low.
-$(REPORT_DIR)/place.rpt: export START_DB = $(PDN_DB)
 $(REPORT_DIR)/place.rpt: $(PLACE_DB) $(call stamp,report,flow/report_place.tcl $(CONSTRAINTS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/report_place.tcl)
+	$(call run_stage,$<,$@,flow/report_place.tcl,START_DB=$(PDN_DB))
 
 # CI
 # Synthesis through global placement and scan stitching, then the placement check.
 .PHONY: ci-place check-placement
 ci-place: $(GLOBAL_DB)
 
-$(GLOBAL_DB): export PLACE_STOP = global
-$(GLOBAL_DB): $(PDN_DB) $(call stamp,gpl,flow/config.mk flow/place.tcl flow/stitch.tcl $(CONSTRAINTS))
+$(GLOBAL_DB): $(PDN_DB) $(call stamp,gpl,flow/config.mk flow/place.tcl flow/stitch.tcl $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/place.tcl)
+	$(call run_stage,$<,$@,flow/place.tcl,$(REPAIR_SETTINGS) PLACE_STOP=global)
 	$(call no_unmatched_names,$@)
 
 check-placement: $(CHECK_DB)
@@ -117,21 +123,14 @@ export CLOCK_ROUTING_LAYER = Metal4
 .PHONY: cts
 cts: $(CTS_DB)
 
-$(CTS_TREE_DB) $(CTS_DB): export SCAN_INPUTS_FREE = 1
-$(CTS_TREE_DB) $(CTS_DB): export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-$(CTS_TREE_DB) $(CTS_DB): export CTS_ROOT_BUF = sg13g2_buf_16
-$(CTS_TREE_DB) $(CTS_DB): export CTS_CLUSTER_SIZE = 8
-$(CTS_TREE_DB) $(CTS_DB): export CTS_BUF_DISTANCE = 400
-$(CTS_DB): export HOLD_SLACK_MARGIN = 0.03
-
-$(CTS_TREE_DB): $(PLACE_DB) $(call stamp,cts_tree,flow/config.mk flow/cts.tcl flow/load.tcl flow/clock_layout.tcl $(CONSTRAINTS))
+$(CTS_TREE_DB): $(PLACE_DB) $(call stamp,cts_tree,flow/config.mk flow/cts.tcl flow/load.tcl flow/clock_layout.tcl $(CONSTRAINTS),$(CTS_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/cts.tcl)
+	$(call run_stage,$<,$@,flow/cts.tcl,$(CTS_SETTINGS))
 	$(call no_unmatched_names,$@)
 
-$(CTS_DB): $(CTS_TREE_DB) $(call stamp,cts,flow/config.mk flow/cts_branch.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(CTS_DB): $(CTS_TREE_DB) $(call stamp,cts,flow/config.mk flow/cts_branch.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(CTS_SETTINGS) HOLD_SLACK_MARGIN=0.03)
 	rm -f $@
-	$(call run_stage,$<,$@,flow/cts_branch.tcl)
+	$(call run_stage,$<,$@,flow/cts_branch.tcl,$(CTS_SETTINGS) HOLD_SLACK_MARGIN=0.03)
 	$(call no_unmatched_names,$@)
 
 # CLOCK LEAF BALANCE, GLOBAL ROUTE AND ANTENNAS
@@ -141,15 +140,14 @@ GRT_DB = $(FLOW_BUILD)/grt.odb
 .PHONY: grt
 grt: $(GRT_DB)
 
-$(BALANCE_DB): $(CTS_DB) $(call stamp,balance,flow/config.mk flow/balance.tcl flow/clock_balance.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(BALANCE_DB): $(CTS_DB) $(call stamp,balance,flow/config.mk flow/balance.tcl flow/clock_balance.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/balance.tcl)
+	$(call run_stage,$<,$@,flow/balance.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
 
-$(BALANCE_DB) $(GRT_DB): export SCAN_INPUTS_FREE = 1
-$(GRT_DB): $(BALANCE_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(GRT_DB): $(BALANCE_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/grt.tcl)
+	$(call run_stage,$<,$@,flow/grt.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
 
 # DETAILED ROUTE
@@ -159,10 +157,9 @@ ROUTE_SPEF = $(FLOW_BUILD)/route.spef
 .PHONY: route
 route: $(ROUTE_DB)
 
-$(ROUTE_DB): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-$(ROUTE_DB): $(GRT_DB) $(call stamp,route,flow/config.mk flow/route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(ROUTE_DB): $(GRT_DB) $(call stamp,route,flow/config.mk flow/route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@ $(ROUTE_SPEF)
-	$(call run_stage,$<,$@,flow/route.tcl)
+	$(call run_stage,$<,$@,flow/route.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
 
 # PARASITICS OF THE ROUTED DATABASE
@@ -172,7 +169,6 @@ EXTRACT_CORNERS = slow typ fast
 ROUTE_RC = $(FLOW_BUILD)/route_rc
 ROUTE_RC_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ROUTE_RC)_$(corner).spef)
 
-$(ROUTE_RC)_%.spef: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(ROUTE_RC)_%.spef: $(ROUTE_DB) $(call stamp,route_rc,flow/extract.tcl)
 	rm -f $@
 	$(call run_stage,$<,$@,flow/extract.tcl,EXTRACT_CORNER=$*)
@@ -182,25 +178,54 @@ $(ROUTE_RC)_%.spef: $(ROUTE_DB) $(call stamp,route_rc,flow/extract.tcl)
 # that the repair touched are routed again.
 ECO_DB = $(FLOW_BUILD)/eco.odb
 ECO_SPEF = $(FLOW_BUILD)/eco
-ECO_SPEF_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ECO_SPEF)_$(corner).spef)
 
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(ECO_DB): export SCAN_INPUTS_FREE = 1
-$(ECO_DB): export CORNERS = slow typ fast
-$(ECO_DB): export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-$(ECO_DB): export CTS_ROOT_BUF = sg13g2_buf_16
-$(ECO_DB): export ROUTE_RC := $(ROUTE_RC)
-$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS))
 	rm -f $@
-	$(call run_stage,$<,$@,flow/eco.tcl)
+	$(call run_stage,$<,$@,flow/eco.tcl,$(REPAIR_SETTINGS) ROUTE_RC=$(ROUTE_RC))
 	$(call no_unmatched_names,$@)
 
-$(ECO_SPEF)_%.spef: export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 $(ECO_SPEF)_%.spef: $(ECO_DB) $(call stamp,eco_rc,flow/extract.tcl)
 	rm -f $@
 	$(call run_stage,$<,$@,flow/extract.tcl,EXTRACT_CORNER=$*)
+
+# CLOSING ROUNDS
+# Each round reads the extraction of the one before, the first that of the repair stage, repairs
+# what still fails there at any corner, and routes the changed nets again. A round whose input has
+# no miss passes it on unchanged. The last round's report times it on its own extraction and
+# says what is left.
+CLOSE_ROUNDS = 1 2 3
+CLOSE_LAST = $(FLOW_BUILD)/close$(lastword $(CLOSE_ROUNDS))
+CLOSE_SETUP_MARGIN = 0.1
+close_input = $(if $(filter 1,$(1)),$(ECO_SPEF),$(FLOW_BUILD)/close$(word $(1),0 $(CLOSE_ROUNDS)))
+close_input_db = $(if $(filter 1,$(1)),$(ECO_DB),$(call close_input,$(1)).odb)
+close_settings = $(REPAIR_SETTINGS) ECO_BASE_DB=$(ECO_DB) ECO_INPUT_SPEF=$(1) CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN)
+
+define close_round
+$(FLOW_BUILD)/close$(1).odb: $(call close_input_db,$(1)) $(foreach corner,$(EXTRACT_CORNERS),$(call close_input,$(1))_$(corner).spef) \
+    $(call stamp,close$(1),flow/close.tcl eco/steps.tcl flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS),$(call close_settings,$(call close_input,$(1))))
+	rm -f $$@
+	$$(call run_stage,$$<,$$@,flow/close.tcl,$(call close_settings,$(call close_input,$(1))))
+	$$(call no_unmatched_names,$$@)
+
+$(FLOW_BUILD)/close$(1)_%.spef: $(FLOW_BUILD)/close$(1).odb $(call stamp,close$(1)_rc,flow/extract.tcl)
+	rm -f $$@
+	$$(call run_stage,$$<,$$@,flow/extract.tcl,EXTRACT_CORNER=$$*)
+endef
+
+$(foreach round,$(CLOSE_ROUNDS),$(eval $(call close_round,$(round))))
+
+CLOSE_REPORT = $(REPORT_DIR)/close.rpt
+CLOSE_FILES = $(CLOSE_LAST).odb $(foreach corner,$(EXTRACT_CORNERS),$(CLOSE_LAST)_$(corner).spef)
+
+.PHONY: close
+close: $(CLOSE_REPORT)
+
+$(CLOSE_REPORT): $(CLOSE_FILES) $(call stamp,close_report,flow/close_report.tcl eco/steps.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+	rm -f $@
+	$(call run_stage,$<,$@,flow/close_report.tcl,ECO_BASE_DB=$(ECO_DB) ECO_INPUT_SPEF=$(CLOSE_LAST))
 
 # FILL, NETLIST AND GDS
 FINAL_DB = $(FLOW_BUILD)/final.odb
@@ -213,11 +238,10 @@ final: $(FINAL_GDS)
 $(FINAL_NETLIST) $(FINAL_GDS): $(FINAL_DB)
 
 # The SRAM library holds empty placeholder cells, which the stream may leave empty.
-$(FINAL_DB): export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds
-$(FINAL_DB): export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(FINAL_DB): export FINAL_SPEF := $(ECO_SPEF)
-$(FINAL_DB): $(ECO_DB) $(ECO_SPEF_FILES) $(call stamp,final,flow/config.mk flow/finish.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(FINAL_DB): private export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+$(FINAL_DB): private export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(FINAL_DB): $(CLOSE_FILES) $(CLOSE_REPORT) $(call stamp,final,flow/config.mk flow/finish.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),FINAL_SPEF=$(CLOSE_LAST))
 	rm -f $@ $(FINAL_NETLIST) $(FINAL_GDS)
-	$(call run_stage,$<,$@,flow/finish.tcl)
+	$(call run_stage,$<,$@,flow/finish.tcl,FINAL_SPEF=$(CLOSE_LAST))
 	$(call no_unmatched_names,$@)
 	test -f $(FINAL_GDS)

@@ -11,7 +11,7 @@ BASE_PERIOD_NS = 9.709
 ECO_PERIOD_NS = 9.346
 
 run_endpoint_slack = env -u SCAN_INPUTS_FREE -u CORE_PERIOD_NS -u UNCERTAINTY_PERIOD_NS $(1) \
-  SLACK_DB=$(SLACK_BUILD)/final.odb SLACK_SPEF=$(SLACK_BUILD)/eco_slow.spef SLACK_SDC=$(SLACK_SDC) \
+  SLACK_DB=$(SLACK_BUILD)/final.odb SLACK_SPEF=$(SLACK_BUILD)/close$(lastword $(CLOSE_ROUNDS))_slow.spef SLACK_SDC=$(SLACK_SDC) \
   SLACK_REPORT=$(2) openroad -exit -no_init -threads $(SLACK_THREADS) scripts/endpoint_slack.tcl
 
 .PHONY: endpoint-slack

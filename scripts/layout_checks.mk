@@ -10,7 +10,7 @@ KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 UTILIZATION_DB ?= $(FLOW_BUILD)/pdn.odb
 CLOCK_DB ?= $(FLOW_BUILD)/final.odb
 # One extraction for each corner, named PREFIX_CORNER.spef.
-CLOCK_SPEF ?= $(FLOW_BUILD)/eco
+CLOCK_SPEF ?= $(CLOSE_LAST)
 CLOCK_SDC ?= constraints/corvus_rpe.func.sdc
 CLOCK_CONSTRAINTS ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 TM2_GDS ?= $(FLOW_BUILD)/final.gds

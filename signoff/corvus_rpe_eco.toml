@@ -72,9 +72,13 @@ layers = ["TopMetal1", "TopVia1"]
 figure = "period_ns"
 max = 9.346
 
-# At most 3% of the base's 61,804 standard cells (run r09, fill aside) may be added, resized or
-# moved.
+# At most 3% of the base's standard cells, fill aside, may be added, resized or moved. The base's
+# count is the revision's placed cells less those added and plus those removed.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1854
+
+[[goal]]
+figure = "cells_changed_pct"
+value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max = 3
