@@ -11,13 +11,13 @@ check_budget "the electrical repair"
 # than they will route. Setup gets 0.3 ns of margin for that, and the second round repairs on the
 # extraction of this one. The base's buffers stay, so that every change is an addition, a new size
 # or a move, the three kinds that the limit counts.
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -max_buffer_percent [buffer_percent 0.4]
+repair -setup -setup_margin 0.3 -skip_buffer_removal -max_buffer_percent [buffer_percent 0.4]
 check_budget "the setup repair"
 
 # HOLD
 # Rerouting the repaired nets moved hold on neighbouring paths by up to 0.09 ns in the base's own
 # repair, hence the margin.
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
+repair -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
 check_budget "the hold repair"
 
 end_round

@@ -18,11 +18,11 @@ check_budget "the driver sizing"
 # SETUP
 # Repaired again on the extraction of the first round, with less margin, since the nets that
 # the first round changed are now timed on their wires.
-repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -max_buffer_percent [buffer_percent 0.4]
+repair -setup -setup_margin 0.1 -skip_buffer_removal -max_buffer_percent [buffer_percent 0.4]
 check_budget "the setup repair"
 
 # HOLD
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
+repair -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
 check_budget "the hold repair"
 
 end_round

@@ -13,7 +13,7 @@ relieve_drivers $::env(REPORT_DIR)/round3_electrical_violators.rpt
 check_budget "the electrical repair"
 
 # HOLD
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
+repair -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
 check_budget "the hold repair"
 
 end_round

@@ -11,7 +11,7 @@ check_budget "the driver sizing"
 # The buffers that round 3 put beside the bank registers took the long wires off their outputs,
 # so the scan paths from those registers to their neighbours now arrive early. The resizer saw
 # no miss before routing, because it timed the new nets without wires.
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
+repair -hold -hold_margin 0.1 -max_buffer_percent [buffer_percent 0.4]
 check_budget "the hold repair"
 
 end_round

@@ -288,6 +288,23 @@ proc check_clock_tree {changes states_after} {
   }
 }
 
+# REPAIR
+# Buffering builds its trees from the global routes, and on a net that an earlier round rerouted
+# the tree was once incomplete (RSZ-0074), which stopped the round. A setup repair that stops is
+# run again without buffering or cloning, and every stop is listed in the round's summary.
+set repair_stops {}
+proc repair {args} {
+  if {![catch {repair_timing {*}$args} message]} {
+    return
+  }
+  puts "eco: repair_timing $args stopped: $message"
+  lappend ::repair_stops "repair_timing $args stopped: $message"
+  if {"-setup" in $args && [catch {repair_timing {*}$args -skip_buffering -skip_gate_cloning} message]} {
+    puts "eco: repair_timing $args without buffering stopped: $message"
+    lappend ::repair_stops "repair_timing $args without buffering stopped: $message"
+  }
+}
+
 # Registers, latches and clock gates.
 set fixed_size_cells {sg13g2_*df* sg13g2_dlh* sg13g2_dll* sg13g2_*lgcp*}
 set round_fill 1
@@ -529,7 +546,7 @@ proc end_round {} {
   set lines [misses_lines "Input of $round_name" $::misses_before]
   lappend lines "Changed by $round_name: [change_summary $round_changes],\
     [llength [dict get $round_changes rewired]] rewired" "Nets rerouted $rerouted" \
-    "Router violations $violations" "Nets over the antenna ratio $antenna_nets"
+    "Router violations $violations" "Nets over the antenna ratio $antenna_nets" {*}$::repair_stops
   set file [open $::env(REPORT_DIR)/${round_name}_summary.txt w]
   puts $file [join $lines \n]
   close $file

@@ -30,15 +30,15 @@ check_budget "the electrical repair"
 # on a failing path that slews over 0.3 ns gets the next drive strength first.
 puts "eco: [llength [upsize_slow_stages 0.3]] slow stages resized"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -skip_buffer_removal
+repair -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en scan_mode}]
 check_budget "the setup repair"
 
 # HOLD
 # With the scan inputs free, so that shift paths are repaired too. The repair stage left every
 # path 0.1 ns of hold, and only what rerouting took below 0.05 ns is repaired here.
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
-repair_timing -hold -hold_margin 0.05
+repair -hold -hold_margin 0.05 -setup_margin 0.2
+repair -hold -hold_margin 0.05
 check_budget "the hold repair"
 
 end_round
