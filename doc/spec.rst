@@ -770,8 +770,18 @@ differ by up to 0.6 ns. In r07 this spread the routed registers over 0.94 ns at 
 balance took the spread at global route from 0.94 to 0.53 ns in r08, for 3,125 buffers and
 0.25 ns more mean insertion. The second balance on the routed extraction took the largest
 deviation from 0.416 to 0.337 ns in r09, for 3,277 buffers and 0.27 ns more insertion. Without
-it (r12) the routed registers spread over 0.78 ns and setup missed by 0.53 ns, so it stays. A
-group of context table leaves stays about 0.33 ns late, and no delay pulls it in. clk_cfg keeps
+it (r12) the routed registers spread over 0.78 ns and setup missed by 0.53 ns, so it stays.
+
+In r09, 120 registers lie more than 0.3 ns after the mean at slow (83 of the 156 over 0.25 ns are
+in the context table, the rest in the banks, registers, egress and ingress). None is behind a
+clock gate, and their leaves look like any other (8 pins, 0.036 ns of slew, no long wire). All of
+them lie below nine upper buffers of the register trees that also drive one register each
+directly. The tree builder leaves such registers one leaf level early (16 buffers and 20
+registers in r09). The balance then sees the upper buffer as an early leaf driver and puts a
+buf_2 chain ahead of it, which delays the leaves below it as well, and those leaves also get
+chains of their own. Balancing only adds delay, so the routed repair cannot pull them back. The
+fix belongs in the tree builder's output: no register should hang on a buffer that drives other
+clock buffers. clk_cfg keeps
 the alignment of the tree stage and arrives about 0.47 ns before the clk_core mean at slow in r09;
 the paths between the clocks meet.
 
@@ -902,6 +912,15 @@ In the first routed pass three groups of enables did, and they were changed as f
      - awready and wready, or arready. A master holds its valid until ready, so a ready cycle
        is an accepting cycle.
 
+On ingress port 3's tail gate, r09's one setup miss (-0.031 ns at slow), the gate's clock pin
+sees the clock at 1.98 ns and its 147 registers at 3.55 ns on average. Of the 1.57 ns, 0.49 ns
+is the slgcp_1 itself driving 68 fF to the root of its subtree 174 um away, and the rest is the
+five buf_16 levels of that subtree. Gates whose subtree root stands within 15 um of them take
+0.20 ns from CLK to GCLK. The enable comes from a context table register that drives 243 fF over
+524 um (0.88 ns), then through 25 cells of the scheduler's grant logic and the port's enable
+logic, several of them single-drive gates slewing 0.3 to 0.5 ns. The closing stage sizes those
+up.
+
 The ingress input register's gate takes TREADY, which is a flop, and TVALID reaches no gate.
 cfg_bready and cfg_rready reach only flop inputs. All other gates take internal registers. With
 scan_mode high, rst_core_n reaches the enable of the read data gate in ``rpe_cfg`` through the
@@ -927,6 +946,32 @@ Hold repair keeps its buffers off paths with less than 0.2 ns of setup slack whi
 exists. In r07 the routed repair put 2,437 hold buffers on a 0.1 ns margin, 24 of them on paths
 with less than 0.35 ns of setup slack and one on the worst path. Almost all were short only at
 the fast corner, and most of them were scan shift neighbours and paths within one clock region.
+
+Closing stage
+-------------
+
+The routed repair sizes its new cells on estimates, and some of its buffers were then routed
+longer than it assumed. In r09 they left 14 slew and 22 capacitance pins over their limits, which
+the repair never saw. The base flow therefore ends with a closing stage of up to three rounds on
+the routed database, ahead of fill. Each round reads the extraction of the round before, one
+session per corner, and lists every miss there. A round whose input has none passes the database
+on unchanged. Otherwise it repairs and reroutes the changed nets as an ECO round does (section
+ECO revision), with the same machinery but without a change limit.
+
+* Slew and capacitance: ``repair_design``, then the next drive strength for each driver still
+  over a limit on the extraction, or a buf_4 beside it when it has no larger size.
+* Setup: in func mode with scan_en and scan_mode held low, with 0.1 ns of margin, which the
+  107 MHz revision starts from. Every cell on a failing path that slews over 0.3 ns is sized up
+  first.
+* Hold: only what rerouting took below 0.05 ns, with the scan inputs free so that shift paths
+  count, and first on paths with more than 0.2 ns of setup slack.
+
+Fanout counts no antenna diode, as sign-off counts it. The last round's report times it on its own
+extraction and says whether any setup, hold, slew, capacitance or fanout miss is left at any
+corner. On r09's repaired database the first round cleared every slew and capacitance miss with
+19 cells resized and 14 added, and took the clock gate enable below from -0.031 to -0.013 ns.
+Rerouting left one scan path 27 ps short of hold at the fast corner, which the second round
+repairs.
 
 ECO margin
 ----------
@@ -1328,8 +1373,12 @@ configuration with the same limits.
 * The logic does not change. The rounds only resize cells, add buffers and swap like pins, so the
   synthesized netlist of the base stands for the revision.
 * At most 3% of the standard-cell instances may be added, resized or moved, counted against the
-  base's final database. Run r07 has 56,817 standard cells, fill and decap aside, so the limit is
-  1,704. A cell that is both resized and moved counts twice.
+  base's final database, fill and decap aside. A cell that is both resized and moved counts
+  twice. The rounds count the base's cells in its database and stop at the limit. Sign-off's goal
+  takes the base's count as the revision's placed cells less those added and plus those
+  removed, so that it follows whichever base the revision was made from. That count includes
+  the antenna diodes that the rounds add, which sign-off does not count as added (10 in e02), so
+  it is that many cells above the base's own.
 
 Setup uncertainty
 -----------------
@@ -1366,10 +1415,11 @@ stage keyed on the content of its inputs. ``ECO_BASE`` names the base's build fo
 the base flow's) and ``ECO_BUILD`` the revision's (``build/corvus_rpe_eco``). A round goes
 through these steps:
 
-* It reads the extraction of its input database at the slow and fast corners, one extraction
-  session for each corner as sign-off scales it (capacitance x1.12 slow, x0.88 fast).
+* It reads the extraction of its input database at the slow, typical and fast corners, one
+  extraction session for each corner as sign-off scales it (capacitance x1.12 slow, x0.88 fast).
 * It lists every setup and hold endpoint that fails at 9.346 ns and every slew, capacitance and
-  fanout miss, in func mode with scan_en and scan_mode held low.
+  fanout miss, in func mode with scan_en and scan_mode held low, and the hold misses with both
+  free, which takes in the shift paths.
 * It takes out the fill, repairs, and legalizes the new and resized cells with every other cell
   locked.
 * It removes the wires of each net whose pins changed, then runs the incremental global route, the
@@ -1379,8 +1429,10 @@ The clock nets and the cells that only pass a clock on are dont_touch during the
 Registers, latches and clock gates keep their size, since a new master moves a clock pin and its
 clock net would have to be routed again. A round stops with an error before it writes a database
 when the cells changed against the base pass the limit, when a cell of the base is removed, or
-when a clock tree cell is resized, moved or loses a clock net. A report stage then times the
-routed round on its own extraction.
+when a clock tree cell is resized, moved or loses a clock net. A setup repair that the resizer
+stops (RSZ-0074, a buffer tree that could not be built from the global routes of a net rerouted
+by an earlier round) is run again with sizing and pin swaps only, and the stop is listed in the
+round's summary. A report stage then times the routed round on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -1415,7 +1467,7 @@ with the base's and keeps ports, pins, pin order, outline, clock tree and logic,
 TopMetal1 and TopVia1, which carry only the grid. The grid's Metal1 rails and Metal5 straps share
 their layers with signal wires, so the project's own grid check (``make check-frozen-grid``)
 compares every special wire of VDD and VSS with the base's. The configuration's goals are a
-period of at most 9.346 ns and at most 1,704 cells added, resized or moved.
+period of at most 9.346 ns and at most 3% of the base's standard cells added, resized or moved.
 
 Trial e01 on r07
 ----------------
