@@ -20,3 +20,17 @@ endpoint-slack:
 	$(call run_endpoint_slack,,$(SLACK_OUT)/endpoint_slack_base.rpt)
 	$(call run_endpoint_slack,CORE_PERIOD_NS=$(ECO_PERIOD_NS) UNCERTAINTY_PERIOD_NS=$(BASE_PERIOD_NS),$(SLACK_OUT)/endpoint_slack_eco.rpt)
 	cat $(SLACK_OUT)/endpoint_slack_base.rpt $(SLACK_OUT)/endpoint_slack_eco.rpt
+
+# CLOCK LEAVES ABOVE THE MEAN
+# Any build folder with a final database and an extraction for each corner, named PREFIX_CORNER.spef.
+LEAVES_BUILD ?= $(FLOW_BUILD)
+LEAVES_SPEF ?= $(LEAVES_BUILD)/eco
+LEAVES_OUT ?= $(LEAVES_BUILD)/reports
+
+.PHONY: clock-leaves
+
+clock-leaves:
+	mkdir -p $(LEAVES_OUT)
+	env -u SCAN_INPUTS_FREE CLOCK_DB=$(LEAVES_BUILD)/final.odb CLOCK_SPEF=$(LEAVES_SPEF) \
+	  CLOCK_SDC=$(SLACK_SDC) CLOCK_REPORT=$(LEAVES_OUT)/clock_leaves.rpt \
+	  openroad -exit -no_init -threads $(SLACK_THREADS) scripts/clock_leaves.tcl

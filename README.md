@@ -97,6 +97,7 @@ models need Debian's `rumur`.
 | `make signoff` | both revisions to GDS, a whole sign-off run on each, the project's own checks and the views |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the project's own checks on each revision, and each check on its bad inputs |
 | `make endpoint-slack` | setup endpoints by slack at 9.709 and 9.346 ns for a build folder |
+| `make clock-leaves` | clk_core leaf drivers with registers over 0.25 ns above the mean arrival, at slow and fast, for a build folder |
 
 `build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r09 ran with 8). A stage is
 rebuilt when the content of its inputs changes.
