@@ -24,7 +24,7 @@ endpoint-slack:
 # CLOCK LEAVES ABOVE THE MEAN
 # Any build folder with a final database and an extraction for each corner, named PREFIX_CORNER.spef.
 LEAVES_BUILD ?= $(FLOW_BUILD)
-LEAVES_SPEF ?= $(LEAVES_BUILD)/eco
+LEAVES_SPEF ?= $(LEAVES_BUILD)/close$(lastword $(CLOSE_ROUNDS))
 LEAVES_OUT ?= $(LEAVES_BUILD)/reports
 
 .PHONY: clock-leaves
@@ -34,3 +34,19 @@ clock-leaves:
 	env -u SCAN_INPUTS_FREE CLOCK_DB=$(LEAVES_BUILD)/final.odb CLOCK_SPEF=$(LEAVES_SPEF) \
 	  CLOCK_SDC=$(SLACK_SDC) CLOCK_REPORT=$(LEAVES_OUT)/clock_leaves.rpt \
 	  openroad -exit -no_init -threads $(SLACK_THREADS) scripts/clock_leaves.tcl
+
+# CLOCK NETWORK POWER
+# Sign-off's power check lists each instance on the workload. The clock network is every cell that
+# drives a clock net.
+POWER_BUILD ?= $(FLOW_BUILD)
+POWER_SIGNOFF ?= build/signoff/corvus_rpe
+POWER_OUT ?= $(POWER_BUILD)/reports
+
+.PHONY: clock-power
+
+clock-power:
+	mkdir -p $(POWER_OUT)
+	POWER_DB=$(POWER_BUILD)/final.odb POWER_INSTANCES=$(POWER_SIGNOFF)/power/instances.tsv \
+	  POWER_REPORT=$(POWER_OUT)/clock_power.rpt openroad -exit -no_init -threads $(SLACK_THREADS) \
+	  scripts/clock_power.tcl
+	cat $(POWER_OUT)/clock_power.rpt

@@ -175,6 +175,20 @@ foreach corner $corners {
     $corner [llength $times] $centre $late_count $late_margin $over_limit $deviation_limit]
   puts $report ""
 
+  # ARRIVALS BY REGION
+  set region_times [dict create]
+  dict for {driver pins} $drivers {
+    dict lappend region_times [lindex [dict get $paths $driver] 4] {*}[pin_arrivals $pins $corner]
+  }
+  puts $report [format "  %-6s %9s %7s %7s %7s" region registers min mean max]
+  foreach region [lsort [dict keys $region_times]] {
+    set region_arrivals [dict get $region_times $region]
+    puts $report [format "  %-6s %9d %7.3f %7.3f %7.3f" $region [llength $region_arrivals] \
+      [tcl::mathfunc::min {*}$region_arrivals] [mean $region_arrivals] \
+      [tcl::mathfunc::max {*}$region_arrivals]]
+  }
+  puts $report ""
+
   # LATE LEAVES
   # Each region and kind of leaf (gated or not) that has late leaves is followed by the on-time
   # leaf of the same kind whose registers lie nearest the mean.
