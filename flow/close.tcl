@@ -12,7 +12,7 @@ if {[no_misses $::misses_before]} {
   puts $file [join $lines \n]
   close $file
   write_db $::env(STAGE_OUTPUT)
-  return
+  exit
 }
 begin_repair
 
