@@ -968,10 +968,11 @@ ECO revision), with the same machinery but without a change limit.
 
 Fanout counts no antenna diode, as sign-off counts it. The last round's report times it on its own
 extraction and says whether any setup, hold, slew, capacitance or fanout miss is left at any
-corner. On r09's repaired database the first round cleared every slew and capacitance miss with
-19 cells resized and 14 added, and took the clock gate enable below from -0.031 to -0.013 ns.
-Rerouting left one scan path 27 ps short of hold at the fast corner, which the second round
-repairs.
+corner. In trial r13 on r09's repaired database (4 threads), the first round cleared every slew
+and capacitance miss and met the clock gate enable that r09 missed, with 23 cells resized and 14
+added. Rerouting left one scan path 24 ps short of hold at the fast corner, which the second round
+mended with one buffer. The third round found no miss (setup +0.108 ns at slow, hold +0.051 ns at
+fast) and passed the database on.
 
 ECO margin
 ----------
