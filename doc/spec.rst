@@ -779,9 +779,11 @@ them lie below nine upper buffers of the register trees that also drive one regi
 directly. The tree builder leaves such registers one leaf level early (16 buffers and 20
 registers in r09). The balance then sees the upper buffer as an early leaf driver and puts a
 buf_2 chain ahead of it, which delays the leaves below it as well, and those leaves also get
-chains of their own. Balancing only adds delay, so the routed repair cannot pull them back. The
-fix belongs in the tree builder's output: no register should hang on a buffer that drives other
-clock buffers. clk_cfg keeps
+chains of their own. Balancing only adds delay, so the routed repair cannot pull them back. Run r14
+gave those registers a leaf buffer of their own. It removed the late group (12 registers over
+0.25 ns after the routed repair, against 156), but the four left over 0.3 ns sit below a clock
+slew buffer of the routed repair, and setup after the repair was 0.29 ns worse than r09's at 52
+endpoints. The change was therefore not taken into the flow. clk_cfg keeps
 the alignment of the tree stage and arrives about 0.47 ns before the clk_core mean at slow in r09;
 the paths between the clocks meet.
 
