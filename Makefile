@@ -8,7 +8,7 @@ THREADS ?= 4
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint bench mutants coverage early ci signoff own-checks own-checks-eco own-checks-bad clean
+.PHONY: all lint bench mutants coverage early ci signoff release own-checks own-checks-eco own-checks-bad clean
 
 all: final
 
@@ -69,7 +69,7 @@ ci:
 # reports. Both runs record their figures in runs/signoff.csv, and the target fails if any step
 # of either failed.
 ECO_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_ARGS ?= --record --release
+SIGNOFF_ARGS ?= --record
 
 .PHONY: signoff-base signoff-eco
 
@@ -89,6 +89,19 @@ signoff-eco: eco-revision
 	$(MAKE) -k own-checks-eco || status=1; \
 	$(MAKE) views VIEWS_REVISION=eco || status=1; \
 	exit $$status
+
+# RELEASE
+# Sign-off's release bars compare a revision's figures with the record, which a release run may not
+# write, so they follow the recorded runs, each in a folder of its own.
+.PHONY: release release-base release-eco
+
+release: release-base release-eco
+
+release-base:
+	signoff run $(CONFIG) -j $(THREADS) --release --out build/signoff/$(TOP)_release
+
+release-eco:
+	signoff run $(ECO_CONFIG) -j $(THREADS) --release --out build/signoff/$(TOP)_eco_release
 
 own-checks: sim-checks layout-checks
 
