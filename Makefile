@@ -107,9 +107,12 @@ own-checks: sim-checks layout-checks
 
 # The revision's checks read its final database, its last round's extraction and its sign-off
 # run's gate-level figures, and its supply wiring against the base's. The chains are the base's,
-# since the rounds leave them as stitched.
+# since the rounds leave them as stitched. Each input is named, because the flow's stage stamps
+# follow FLOW_BUILD and would land among the revision's own.
 own-checks-eco:
-	$(MAKE) -k own-checks check-frozen-grid FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) \
+	$(MAKE) -k own-checks check-frozen-grid ECO_BASE=$(ECO_BASE) \
+	  SCAN_NETLIST=$(ECO_BUILD)/final.v FIGURES_AFTER="$(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb" \
+	  CLOCK_DB=$(ECO_BUILD)/final.odb TM2_GDS=$(ECO_BUILD)/final.gds \
 	  UTILIZATION_DB=$(ECO_BASE)/pdn.odb SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \
 	  CLOCK_SPEF=$(ECO_BUILD)/round$(ECO_LAST_ROUND) \
 	  GATESIM_RUN=build/signoff/$(TOP)_eco SIM_OUT=build/own/eco LAYOUT_BUILD=build/own/eco/layout
