@@ -8,11 +8,12 @@ in two revisions that share pins, outline, power grid and clock tree: the base r
 interface document, and the design behind them in the Corvus-RPE specification. Figures below
 come from run r07 of the base revision unless a row says otherwise. Pins, outline, power grid and
 scan chains are the same in every routed run since r05, and the clock, IR and power figures are
-from r09, the clean build that both revisions are made from.
+from r15, the release build that both revisions of release 1.0 are made from.
 
-The base revision is not signed off. In r09 it misses setup by 0.031 ns at one endpoint at the
-slow corner in func mode, and 14 slew and 22 capacitance pins are over their limits. Its views
-were written by ``make signoff`` in r09. The ECO revision's status is given in the README.
+The base revision is not signed off. In r15 one capacitance pin is 0.2 fF over its 300 fF limit at
+the slow corner, and its clock arrivals spread 0.338 ns from the mean against 0.3 ns. Setup and
+hold are met. Its views were written in the release run r15. The ECO revision's status is given
+in the README.
 
 Outline and pins
 ================
@@ -118,7 +119,7 @@ from the hold margin of those paths.
 Inside the block, the clk_cfg tree is delayed at its root to match the mean clk_core register at
 the slow corner.
 The mean register arrival from each port is given below (own clock check on the final
-extraction of r09, the base that both revisions share, since the tree is frozen for the ECO). The timing views count
+extraction of r15, the base that both revisions share, since the tree is frozen for the ECO). The timing views count
 it into every arc, so the chip balances its own tree against the views and not against the
 ports.
 
@@ -289,12 +290,12 @@ and its measured drop is far below that.
      - Share of 1.2 V
      - Conditions
    * - VDD
-     - 1.80 mV
-     - 0.150%
-     - 247.6 mW on the sustained workload at 103 MHz, typical corner, r09
+     - 1.77 mV
+     - 0.148%
+     - 247.6 mW on the sustained workload at 103 MHz, typical corner, r15
    * - VSS
-     - 1.57 mV
-     - 0.131%
+     - 1.56 mV
+     - 0.13%
      - as for VDD
 
 We claim 0.5% (6 mV) of each rail as the block's share, more than three times the measured drop. The ECO

@@ -974,7 +974,12 @@ corner. In trial r13 on r09's repaired database (4 threads), the first round cle
 and capacitance miss and met the clock gate enable that r09 missed, with 23 cells resized and 14
 added. Rerouting left one scan path 24 ps short of hold at the fast corner, which the second round
 mended with one buffer. The third round found no miss (setup +0.108 ns at slow, hold +0.051 ns at
-fast) and passed the database on.
+fast) and passed the database on. The release run r15 repeated this at 8 threads with the same
+figures. Sign-off's own extraction then read one repair buffer (``u_egress/place16838``) at
+300.2 fF against its 300 fF limit, which the flow's extraction put just under it. The stage counts
+a miss only over the limit, so a margin of a few percent on slew and capacitance in that count is
+the next change to it. A single design-wide limit cannot serve as that margin, since the
+limits differ by cell (300 fF on this buffer, over 0.7 pF on the larger repair buffers).
 
 ECO margin
 ----------
