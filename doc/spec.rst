@@ -1609,3 +1609,20 @@ The same four rounds ran on r09, the clean build of the base, whose 61,804 stand
 The revision ends with setup +0.143 ns and hold +0.100 ns in sign-off's slack check, no
 electrical miss, and 744 cells changed (551 added, 129 resized, 64 moved), 40% of the limit.
 Sign-off's figures and the open items are in the run record e02 and the README.
+
+Result in release 1.0 (e03)
+---------------------------
+
+The rounds ran on r15, the base closed by its closing stage, whose 61,823 standard cells allow
+1,854 changes. At 9.346 ns that base fails 48 endpoints at the slow corner, worst -0.255 ns, and
+has no electrical miss of its own in the flow's count.
+
+* Round 1 left one endpoint failing after routing (-0.031 ns). Its setup repair stopped with
+  RSZ-0074 and ran again with sizing and pin swaps only.
+* Round 2 met setup everywhere (+0.071 ns).
+* Rounds 3 and 4 found nothing to change.
+
+The revision ends with setup +0.070 ns and hold +0.100 ns in sign-off's slack check, and 658
+cells changed in sign-off's count (485 added, 116 resized, 57 moved), 1.06% of the base. Sign-off
+reads one capacitance pin of the base over its limit (300.3 fF against 300 fF), which the rounds'
+count did not see, as for the base.

@@ -107,3 +107,72 @@ power and is not in that figure. IR drop is 1.77 mV (0.148%) on VDD and 1.56 mV 
 
 Own checks: scan shift, four-state, latency, netlist figures (fold_rate 3.847 to 3.873,
 egress_rate 1.000), utilization (55.96%) and TopMetal2 pass; the clock check fails at 0.338 ns.
+
+ECO revision (e03)
+------------------
+
+The four rounds ran on r15's final database at 9.346 ns. The first round's setup repair stopped
+with RSZ-0074 and was run again with sizing and pin swaps only, as ``eco/steps.tcl`` provides::
+
+   Input of round1, setup slow: WNS -0.255 ns, TNS -4.277 ns, 48 endpoints failing
+   Changed by round1: 467 added, 115 resized, 57 moved, 0 removed, 550 rewired
+   repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -max_buffer_percent 1.199 stopped: RSZ-0074
+   Input of round2, setup slow: WNS -0.031 ns, TNS -0.031 ns, 1 endpoints failing
+   Changed by round2: 18 added, 1 resized, 0 moved, 0 removed, 28 rewired
+   Input of round3, setup slow: WNS 0.071 ns, TNS 0.000 ns, 0 endpoints failing
+   Changed by round3: 0 added, 0 resized, 0 moved, 0 removed, 0 rewired
+   Against the base: 490 added, 116 resized, 57 moved, 0 removed, 663 counted of 1854 (3% of 61823 standard cells)
+
+Rounds 3 and 4 found nothing to change. The limit comes from the base's 61,823 standard cells,
+counted in its final database without fill and decap. Sign-off's goal counts 658 (485 added, 116
+resized, 57 moved), 1.06% of its estimate of the base, since it does not count as added the five
+antenna diodes that the rounds put in.
+
+Sign-off's lines for the revision::
+
+   PASS  frozen       8 of 8 items passed, 274 s
+   FAIL  electrical   17 of 19 items passed, 376 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_egress/place16838/X 300.3 fF (at most 300)
+           fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_egress/place16838/X 300.3 fF (at most 300)
+   PASS  slack        39 of 39 items passed, 378 s
+   PASS  power        4 of 4 items passed, 595 s
+   PASS  ir           2 of 2 items passed, 770 s
+   PASS  drc          3 of 3 items passed, 3102 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL corvus_rpe_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+The rounds left the base's pin as it was, since their own count saw no miss there either.
+
+=====  =====  =====  ========  ==================================================================
+mode   check  corner slack     path
+=====  =====  =====  ========  ==================================================================
+func   setup  slow   +0.070    ``g_ingress[1].u_ingress/head_offset[3]`` to the enable of ingress port 2's tail clock gate
+func   hold   fast   +0.100    ``g_bank[2].u_bank/g_slice[1].hist2_data[11]`` to ``dout_data[9]``
+shift  setup  slow   +16.263   egr_tready to ``u_egress/egr_tdata[42]``
+shift  hold   fast   +0.100    as in func
+=====  =====  =====  ========  ==================================================================
+
+Power on the workload at 9.346 ns is 257.51 mW, of which the clock network takes 62.24 mW
+(24.2%). IR drop is 1.83 mV (0.15%) on VDD and 1.63 mV (0.14%) on VSS. Own checks: scan shift,
+four-state, latency, netlist figures (fold_rate 3.847 to 3.873, egress_rate 1.000), utilization,
+TopMetal2 and the grid comparison (equal on 8 layers) pass; the clock check fails at 0.338 ns on
+the frozen tree.
+
+Release bars
+------------
+
+``make release-base`` ran the base's whole run under the release bars in 16 minutes, since
+sign-off's DRC took 955 s on the unchanged layout::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL corvus_rpe (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+``make release-eco`` did the same for the revision in 17 minutes::
+
+   FAIL  electrical   17 of 19 items passed, 288 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL corvus_rpe_eco (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+Both revisions' views were written by their ``make views`` steps with sign-off's timing and IR
+reports copied in. ``runs/signoff.csv`` is the record of the two recorded runs.

@@ -163,6 +163,50 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 62,355
      - 1,278,517
      - slack, electrical, clocks and frozen pass; power workload at the wrong period
+   * - r13
+     - 2
+     - closing stage trial on r09's repaired database, 4 threads
+     - +0.108
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router violations
+     - 61,823
+     - 1,269,461
+     - every slew and capacitance miss and the clock gate enable closed; no sign-off run
+   * - r14
+     - 2
+     - routed repair trial, registers on upper tree buffers given leaf buffers
+     - -0.325
+     - -5.709
+     - not measured
+     - 0
+     - 0 router violations
+     - not counted
+     - not counted
+     - late clock group gone, 0.333 ns from the mean, setup 0.29 ns worse; not taken
+   * - r15
+     - 2
+     - release 1.0, make signoff from a clean checkout (ff15632), closing stage
+     - +0.108
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 61,823
+     - 1,269,461
+     - SIGNOFF FAIL: one capacitance pin 0.2 fF over; own clock check 0.338 ns
+   * - e03
+     - 2
+     - 107 MHz ECO revision of r15, four rounds, in the release run
+     - +0.070 (at 9.346 ns)
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router violations
+     - 62,313
+     - 1,277,916
+     - SIGNOFF FAIL: the base's capacitance pin at 300.3 fF; 658 cells changed (1.06%)
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -172,4 +216,4 @@ the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
 beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run of each revision, as
-``signoff run signoff/NAME.toml --record`` writes them (r09 for the base).
+``signoff run signoff/NAME.toml --record`` writes them (r15 for the base, e03 for the revision).
