@@ -30,6 +30,27 @@ What did not go as planned, in order:
 Between ff15632 and 301d214 only the Makefile, the documents, the run records, the pending list
 and the analysis scripts changed.
 
+Stage settings
+--------------
+
+No stage setting is a target-specific export any more, so none reaches the stages that make
+builds on the way to another. Each stage's settings are on its command line and in its stamp,
+where ``make -n`` shows them. From an empty folder, the seven stage lines of ``make -n grt`` equal
+the first seven of ``make -n final`` (the remaining 22 are routing, extraction, the repair, the
+closing rounds and fill), and a ``make final`` after ``make grt`` runs those 22 lines as they
+stand. The lines for the tree, balance, global route and routing stages, with the runner's common
+part left out::
+
+   SCAN_INPUTS_FREE=1 CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=400 STAGE_INPUT=build/corvus_rpe/place.odb STAGE_OUTPUT=build/corvus_rpe/cts_tree.odb
+   SCAN_INPUTS_FREE=1 CTS_BUF_LIST="sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16" CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=400 HOLD_SLACK_MARGIN=0.03 STAGE_INPUT=build/corvus_rpe/cts_tree.odb STAGE_OUTPUT=build/corvus_rpe/cts.odb
+   SCAN_INPUTS_FREE=1 STAGE_INPUT=build/corvus_rpe/cts.odb STAGE_OUTPUT=build/corvus_rpe/balance.odb
+   SCAN_INPUTS_FREE=1 STAGE_INPUT=build/corvus_rpe/balance.odb STAGE_OUTPUT=build/corvus_rpe/grt.odb
+   SCAN_INPUTS_FREE=1 STAGE_INPUT=build/corvus_rpe/grt.odb STAGE_OUTPUT=build/corvus_rpe/route.odb
+
+These are the settings that ``make final`` from empty gave before, when they were inherited from
+the repair stage, and CORNERS is slow, typical and fast for every stage. The release run's stage
+reports up to the routed repair equal r09's, which was made that way.
+
 Base (r15)
 ----------
 
