@@ -9,11 +9,11 @@ directly. The tree builder leaves 16 such buffers with 20 registers. Their regis
 level early, so the leaf balance puts a buf_2 chain ahead of the upper buffer, which delays every
 leaf below it, and those leaves get chains of their own as well.
 
-The change, kept on the branch ``tree-trial``, gave the registers on each such buffer a leaf buffer of their own (sg13g2_buf_16 at
-their centroid) in ``flow/cts.tcl``, after the fanout split, so that every register driver is a
-leaf. It was built from r09's placement on a branch of commit 3af40cc, through the routed repair
-and its extraction, at 6 threads. A first build to global route (3 threads, slow and fast corners
-only) was compared with the same build without the change.
+The change, kept on the branch ``tree-trial``, gave the registers on each such buffer a leaf buffer
+of their own (sg13g2_buf_16 at their centroid) in ``flow/cts.tcl``, after the fanout split, so that
+every register driver is a leaf. It was built from r09's placement on a branch of commit 3af40cc,
+through the routed repair and its extraction, at 6 threads. A first build to global route (3
+threads, slow and fast corners only) was compared with the same build without the change.
 
 Global route, func mode, one corner per session:
 
