@@ -10,6 +10,11 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 
 .PHONY: all lint bench mutants coverage early ci signoff release own-checks own-checks-eco own-checks-bad clean
 
+# RECURSIVE MAKE
+# make runs a recipe line that names $(MAKE) even under -n, so the recipes below call it through
+# this variable. A dry run then lists those lines and starts no stage or sign-off run.
+SUBMAKE = $(MAKE)
+
 all: final
 
 # RTL CHECKS
@@ -54,13 +59,13 @@ early: $(BUILD)/$(TOP)/place.odb
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) bench
-	$(MAKE) mutants
-	$(MAKE) coverage
-	$(MAKE) check-xprop check-latency
-	$(MAKE) ci-place THREADS=$(THREADS)
+	$(SUBMAKE) bench
+	$(SUBMAKE) mutants
+	$(SUBMAKE) coverage
+	$(SUBMAKE) check-xprop check-latency
+	$(SUBMAKE) ci-place THREADS=$(THREADS)
 	signoff run $(CONFIG) --early $(BUILD)/$(TOP)/ci/gpl.odb --out $(BUILD)/signoff/early
-	$(MAKE) check-placement
+	$(SUBMAKE) check-placement
 
 # SIGN-OFF
 # The base at 103 MHz, and the ECO revision at 107 MHz made from its final database, side by side
@@ -74,20 +79,20 @@ SIGNOFF_ARGS ?= --record
 .PHONY: signoff-base signoff-eco
 
 signoff: final
-	$(MAKE) -k -j 2 signoff-base signoff-eco
+	$(SUBMAKE) -k -j 2 signoff-base signoff-eco
 
 signoff-base: final
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) views || status=1; \
+	$(SUBMAKE) -k own-checks || status=1; \
+	$(SUBMAKE) views || status=1; \
 	exit $$status
 
 signoff-eco: eco-revision
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k own-checks-eco || status=1; \
-	$(MAKE) views VIEWS_REVISION=eco || status=1; \
+	$(SUBMAKE) -k own-checks-eco || status=1; \
+	$(SUBMAKE) views VIEWS_REVISION=eco || status=1; \
 	exit $$status
 
 # RELEASE
@@ -110,7 +115,7 @@ own-checks: sim-checks layout-checks
 # since the rounds leave them as stitched. Each input is named, because the flow's stage stamps
 # follow FLOW_BUILD and would land among the revision's own.
 own-checks-eco:
-	$(MAKE) -k own-checks check-frozen-grid ECO_BASE=$(ECO_BASE) \
+	$(SUBMAKE) -k own-checks check-frozen-grid ECO_BASE=$(ECO_BASE) \
 	  SCAN_NETLIST=$(ECO_BUILD)/final.v FIGURES_AFTER="$(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb" \
 	  CLOCK_DB=$(ECO_BUILD)/final.odb TM2_GDS=$(ECO_BUILD)/final.gds \
 	  UTILIZATION_DB=$(ECO_BASE)/pdn.odb SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \

@@ -56,7 +56,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(call stamp,synth,$(VERILOG_FILES) $(CONSTRAINTS) flow/config.mk)
 	rm -rf $(ORFS_WORK)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(SUBMAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) $(ORFS_NETLIST)
 	cp $(ORFS_NETLIST) $@
 

@@ -95,7 +95,7 @@ SIM_CASES = $(SIM_OUT)/cases
 
 define expect_failure
 	@mkdir -p $(SIM_CASES)/$(1)
-	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) $(2) SIM_OUT=$(SIM_CASES)/$(1) > $(SIM_CASES)/$(1).log 2>&1; then \
+	@if $(SUBMAKE) --no-print-directory -f $(SIM_CHECKS_MK) $(2) SIM_OUT=$(SIM_CASES)/$(1) > $(SIM_CASES)/$(1).log 2>&1; then \
 	  echo "sim-checks-bad: $(1) passed, but it must fail"; exit 1; fi
 	@test -s $(3) || { echo "sim-checks-bad: $(1) has no expected reasons in $(3)"; exit 1; }
 	@while read -r reason; do \
