@@ -121,10 +121,10 @@ The own clock check reads 0.338 ns from the mean at slow, and the 120 registers 
 the ones set out in the specification's clock tree section. The fourth attempt at them (r14) was
 not taken into the flow.
 
-Sign-off's power check gives each instance's power on the workload and no total by group. Summed
-over every cell that drives a clock net (``make clock-power``), the clock network takes 59.91 mW
-of 247.59 mW (24.2%), 8,620 cells. The registers' own clock pin power is inside their internal
-power and is not in that figure. IR drop is 1.77 mV (0.148%) on VDD and 1.56 mV (0.13%) on VSS.
+Sign-off's power check gives the clock network's power as ``clock_power_mw`` in its report:
+61.16 mW of 247.59 mW (24.7%). An earlier version of this record said that the check gives no
+total by group and summed its per-instance list over the 8,620 cells that drive a clock net
+(59.91 mW) with a script that is no longer in the flow; sign-off's own figure replaces it. IR drop is 1.77 mV (0.148%) on VDD and 1.56 mV (0.13%) on VSS.
 
 Own checks: scan shift, four-state, latency, netlist figures (fold_rate 3.847 to 3.873,
 egress_rate 1.000), utilization (55.96%) and TopMetal2 pass; the clock check fails at 0.338 ns.
@@ -174,8 +174,8 @@ shift  setup  slow   +16.263   egr_tready to ``u_egress/egr_tdata[42]``
 shift  hold   fast   +0.100    as in func
 =====  =====  =====  ========  ==================================================================
 
-Power on the workload at 9.346 ns is 257.51 mW, of which the clock network takes 62.24 mW
-(24.2%). IR drop is 1.83 mV (0.15%) on VDD and 1.63 mV (0.14%) on VSS. Own checks: scan shift,
+Power on the workload at 9.346 ns is 257.51 mW, of which the clock network takes 63.55 mW
+(``clock_power_mw``, 24.7%). IR drop is 1.83 mV (0.15%) on VDD and 1.63 mV (0.14%) on VSS. Own checks: scan shift,
 four-state, latency, netlist figures (fold_rate 3.847 to 3.873, egress_rate 1.000), utilization,
 TopMetal2 and the grid comparison (equal on 8 layers) pass; the clock check fails at 0.338 ns on
 the frozen tree.

@@ -35,18 +35,3 @@ clock-leaves:
 	  CLOCK_SDC=$(SLACK_SDC) CLOCK_REPORT=$(LEAVES_OUT)/clock_leaves.rpt \
 	  openroad -exit -no_init -threads $(SLACK_THREADS) scripts/clock_leaves.tcl
 
-# CLOCK NETWORK POWER
-# Sign-off's power check lists each instance on the workload. The clock network is every cell that
-# drives a clock net.
-POWER_BUILD ?= $(FLOW_BUILD)
-POWER_SIGNOFF ?= build/signoff/corvus_rpe
-POWER_OUT ?= $(POWER_BUILD)/reports
-
-.PHONY: clock-power
-
-clock-power:
-	mkdir -p $(POWER_OUT)
-	POWER_DB=$(POWER_BUILD)/final.odb POWER_INSTANCES=$(POWER_SIGNOFF)/power/instances.tsv \
-	  POWER_REPORT=$(POWER_OUT)/clock_power.rpt openroad -exit -no_init -threads $(SLACK_THREADS) \
-	  scripts/clock_power.tcl
-	cat $(POWER_OUT)/clock_power.rpt
