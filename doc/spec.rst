@@ -975,11 +975,31 @@ and capacitance miss and met the clock gate enable that r09 missed, with 23 cell
 added. Rerouting left one scan path 24 ps short of hold at the fast corner, which the second round
 mended with one buffer. The third round found no miss (setup +0.108 ns at slow, hold +0.051 ns at
 fast) and passed the database on. The release run r15 repeated this at 8 threads with the same
-figures. Sign-off's own extraction then read one repair buffer (``u_egress/place16838``) at
-300.2 fF against its 300 fF limit, which the flow's extraction put just under it. The stage counts
-a miss only over the limit, so a margin of a few percent on slew and capacitance in that count is
-the next change to it. A single design-wide limit cannot serve as that margin, since the
-limits differ by cell (300 fF on this buffer, over 0.7 pF on the larger repair buffers).
+figures. Sign-off then failed one repair buffer (``u_egress/place16838``) at 300.2 fF against its
+300 fF limit, which the stage had passed (section Electrical margin).
+
+Electrical margin
+-----------------
+
+We compared sign-off's figures with the flow's on r15's final database (``make electrical-spread``,
+every driver's capacitance and every pin's slew at slow, typical and fast, in func mode). Sign-off's
+extraction and the flow's agree. Over the 2,477 to 3,274 drivers above 100 fF the largest
+difference in capacitance is under 0.01%, and over the pins slewing above 0.3 ns it is 0.03%. The
+buffer that failed reads 300.217 fF on both. The miss came from the flow's count, not from the
+extraction. The timer's violator list, which the rounds count, leaves out a capacitance miss of
+up to about 1 fF, while its single worst-pin report and sign-off both fail this pin. With the
+buffer's limit lowered step by step, the list showed it from 1.02 fF over the limit and not at
+0.92 fF.
+
+Every closing and ECO round therefore counts, relieves and repairs electrical misses against limits
+2% below the library's, at every corner. 1 fF is 1.6% of the smallest capacitance limit (the
+macro outputs' 64 fF), and the extractions' spread adds almost nothing to it.
+
+* Capacitance: each master gets its own limit, 2% below its library limit, since the limits differ
+  by cell (300 fF on a buf_1, up to 4.8 pF on the largest drivers).
+* Slew: a design limit 2% below the standard cells' 2.507 ns. The timer takes no slew limit on a
+  cell's pins, so the macro inputs are compared with their own limit at each corner (0.595, 0.476
+  and 0.38 ns at slow, typical and fast) by the round's script.
 
 ECO margin
 ----------

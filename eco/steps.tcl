@@ -8,6 +8,102 @@ source flow/clock_layout.tcl
 source flow/stage_report.tcl
 set_propagated_clock [all_clocks]
 
+# ELECTRICAL MARGIN
+# Every round counts, relieves and repairs electrical misses against limits 2% below the
+# library's. The violator list of the flow's timer leaves out a capacitance miss of less than
+# 1 fF (r15's u_egress/place16838/X at 300.217 fF against 300 fF, which sign-off fails), and
+# 1 fF is 1.6% of the smallest limit, the macro outputs' 64 fF. A design limit serves the slew of
+# the standard cells, and each master gets its own capacitance limit, because the library's
+# differ by cell. The timer takes no slew limit on a cell's pins, so the macro inputs are
+# counted in macro_slew_misses.
+set electrical_margin 0.02
+
+proc library_limits {attribute corner} {
+  set limits [dict create]
+  foreach path $::env([string toupper $corner]_LIB_FILES) {
+    set file [open $path]
+    set cell ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+        continue
+      }
+      if {$cell ne "" && [regexp "^\\s*$attribute\\s*:\\s*\"?(\[0-9.eE+-\]+)\"?" $line -> limit] &&
+          (![dict exists $limits $cell] || $limit < [dict get $limits $cell])} {
+        dict set limits $cell $limit
+      }
+    }
+    close $file
+  }
+  if {![dict size $limits]} {
+    error "eco: no $attribute found in the $corner Liberty files"
+  }
+  return $limits
+}
+
+# The standard cells' limits are the same at every corner, and the tightest is taken. The macro
+# inputs' slew limits differ by corner (0.595, 0.476 and 0.38 ns).
+proc tighten_electrical_limits {} {
+  set factor [expr {1.0 - $::electrical_margin}]
+  set masters [lsort -unique [lmap inst [$::block getInsts] {[$inst getMaster] getName}]]
+  set ::macro_masters [lmap master $masters {
+    expr {[[[ord::get_db] findMaster $master] isBlock] ? $master : [continue]}
+  }]
+  set capacitance {}
+  set standard_slew {}
+  set ::macro_slew_limits [dict create]
+  foreach corner $::env(CORNERS) {
+    set corner_capacitance [library_limits max_capacitance $corner]
+    set corner_slew [library_limits max_transition $corner]
+    foreach master $masters {
+      if {[dict exists $corner_capacitance $master]} {
+        set limit [dict get $corner_capacitance $master]
+        if {![dict exists $capacitance $master] || $limit < [dict get $capacitance $master]} {
+          dict set capacitance $master $limit
+        }
+      }
+      if {[dict exists $corner_slew $master]} {
+        if {$master in $::macro_masters} {
+          dict set ::macro_slew_limits $corner $master [expr {$factor * [dict get $corner_slew $master]}]
+        } else {
+          lappend standard_slew [dict get $corner_slew $master]
+        }
+      }
+    }
+  }
+  dict for {master limit} $capacitance {
+    set inst [lindex [get_cells -hierarchical -filter "ref_name == $master"] 0]
+    set_max_capacitance [expr {$factor * $limit}] [sta::Instance_cell $inst]
+  }
+  set slew [expr {$factor * [tcl::mathfunc::min {*}$standard_slew]}]
+  set_max_transition $slew [current_design]
+  puts [format "eco: electrical limits %.0f%% below the library's, standard cell slew %.4f ns" \
+    [expr {100 * $::electrical_margin}] $slew]
+}
+
+# Macro input pins whose slew at some corner is within the margin of that corner's limit.
+proc macro_slew_misses {} {
+  set pins {}
+  foreach master $::macro_masters {
+    foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set vertex [lindex [sta::Pin_vertices $pin] 0]
+        foreach corner $::env(CORNERS) {
+          set limit [dict get $::macro_slew_limits $corner $master]
+          set scene [sta::find_scene $corner]
+          set slews [lmap edge {rise fall} {sta::Vertex_slew_scenes_string $vertex $edge [list $scene] max 0 6}]
+          if {[tcl::mathfunc::max {*}$slews] > $limit} {
+            lappend pins $pin
+            break
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+tighten_electrical_limits
+
 # CELL STATES
 # Master, place and signal connections of each standard cell. Fill and decap cells are left out.
 proc cell_state {inst} {
@@ -190,6 +286,13 @@ proc electrical_misses {path} {
     dict incr counts $check
   }
   close $file
+  set macro_pins [macro_slew_misses]
+  dict incr counts slew [llength $macro_pins]
+  set file [open $path a]
+  foreach pin $macro_pins {
+    puts $file "[get_full_name $pin]  macro input within the electrical margin of its slew limit"
+  }
+  close $file
   return [dict values $counts]
 }
 
@@ -338,16 +441,29 @@ proc upsize_cells {names} {
   return $resized
 }
 
+# A bus pin of a macro is found by its plain name only, other pins by either form.
+proc pin_named {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
 # Drivers of the pins over a slew or capacitance limit.
 proc electrical_drivers {path} {
   report_check_types -max_slew -max_capacitance -violators > $path
-  set drivers [dict create]
+  set names {}
   set file [open $path]
   while {[gets $file line] >= 0} {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-      continue
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      lappend names $name
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  close $file
+  set pins [concat [lmap name $names {pin_named $name}] [macro_slew_misses]]
+  set drivers [dict create]
+  foreach pin $pins {
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
@@ -355,7 +471,6 @@ proc electrical_drivers {path} {
       dict set drivers [get_full_name $pin] 1
     }
   }
-  close $file
   return [dict keys $drivers]
 }
 

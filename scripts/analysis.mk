@@ -35,3 +35,26 @@ clock-leaves:
 	  CLOCK_SDC=$(SLACK_SDC) CLOCK_REPORT=$(LEAVES_OUT)/clock_leaves.rpt \
 	  openroad -exit -no_init -threads $(SLACK_THREADS) scripts/clock_leaves.tcl
 
+# EXTRACTION SPREAD
+# Capacitance of every driver and slew of every pin at each corner, on the flow's extraction and
+# on sign-off's, for one final database.
+SPREAD_BUILD ?= $(FLOW_BUILD)
+SPREAD_SIGNOFF ?= build/signoff/corvus_rpe
+SPREAD_OUT ?= $(SPREAD_BUILD)/reports/spread
+SPREAD_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+run_spread = env -u SCAN_INPUTS_FREE SPREAD_CORNER=$(1) SPREAD_DB=$(SPREAD_BUILD)/final.odb SPREAD_SPEF=$(2) \
+  SPREAD_SDC=$(SLACK_SDC) SPREAD_OUTPUT=$(SPREAD_OUT)/$(3)_$(1).tsv \
+  openroad -exit -no_init -threads 1 -log $(SPREAD_OUT)/$(3)_$(1).log scripts/electrical_spread.tcl
+
+.PHONY: electrical-spread
+
+electrical-spread:
+	rm -rf $(SPREAD_OUT)
+	mkdir -p $(SPREAD_OUT)
+	$(foreach corner,$(SPREAD_CORNERS),$(call run_spread,$(firstword $(subst _, ,$(corner))),$(SPREAD_BUILD)/close$(lastword $(CLOSE_ROUNDS))_$(firstword $(subst _, ,$(corner))).spef,flow) & \
+	  $(call run_spread,$(firstword $(subst _, ,$(corner))),$(SPREAD_SIGNOFF)/parasitics/$(corner).spef,signoff) & ) wait
+	for file in $(foreach corner,slow typ fast,$(SPREAD_OUT)/flow_$(corner).tsv $(SPREAD_OUT)/signoff_$(corner).tsv); do \
+	  test -s $$file || { echo "electrical_spread: FAIL $$file is missing"; exit 1; }; done
+	python3 scripts/electrical_spread.py $(SPREAD_OUT) slow typ fast > $(SPREAD_OUT)/electrical_spread.rpt
+	cat $(SPREAD_OUT)/electrical_spread.rpt

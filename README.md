@@ -99,6 +99,7 @@ models need Debian's `rumur`.
 | `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the project's own checks on each revision, and each check on its bad inputs |
 | `make endpoint-slack` | setup endpoints by slack at 9.709 and 9.346 ns for a build folder |
 | `make clock-leaves` | register arrivals by clock region, and the clk_core leaf drivers with registers over 0.25 ns above the mean, at each corner, for a build folder |
+| `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
 `build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r15 ran with 8); results repeat at a fixed thread count. A stage is
 rebuilt when the content of its inputs changes.
