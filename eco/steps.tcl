@@ -568,6 +568,22 @@ proc end_round {} {
   global block round_name
   check_budget "the repair"
 
+  # Nothing changed
+  # The input is passed on as it is, without the incremental route, which reruns the router's
+  # first passes.
+  set round_changes [changed_cells $::states_before [cell_states $block]]
+  if {[tcl::mathop::+ {*}[lmap {kind names} $round_changes {llength $names}]] == 0} {
+    write_changes [check_budget "routing"]
+    file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    set lines [misses_lines "Input of $round_name" $::misses_before]
+    lappend lines "Changed by $round_name: nothing, so the input is passed on without routing" \
+      {*}$::repair_stops
+    set file [open $::env(REPORT_DIR)/${round_name}_summary.txt w]
+    puts $file [join $lines \n]
+    close $file
+    return
+  }
+
   # Legalization
   # Cells that the round did not add or resize are locked, so that only the new and resized ones
   # move and only their nets need new wires.
