@@ -1451,7 +1451,8 @@ through these steps:
 * It takes out the fill, repairs, and legalizes the new and resized cells with every other cell
   locked.
 * It removes the wires of each net whose pins changed, then runs the incremental global route, the
-  detailed route and up to three passes of antenna repair, and puts the fill back.
+  detailed route and up to three passes of antenna repair, and puts the fill back. A round whose
+  repair changed nothing passes its input on as it is, without routing.
 
 The clock nets and the cells that only pass a clock on are dont_touch during the repair.
 Registers, latches and clock gates keep their size, since a new master moves a clock pin and its

@@ -207,6 +207,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 62,313
      - 1,277,916
      - SIGNOFF FAIL: the base's capacitance pin at 300.3 fF; 658 cells changed (1.06%)
+   * - r18
+     - 2
+     - closing stage with the electrical margin on r15's repaired database, 4 threads
+     - +0.100
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 61,827
+     - 1,269,508
+     - sign-off's electrical check passes (run with --only electrical)
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
