@@ -1001,6 +1001,11 @@ macro outputs' 64 fF), and the extractions' spread adds almost nothing to it.
   cell's pins, so the macro inputs are compared with their own limit at each corner (0.595, 0.476
   and 0.38 ns at slow, typical and fast) by the round's script.
 
+In r18, on r15's repaired database, the first round counted 25 capacitance misses where r15 had
+counted 22, and the second found one more buffer inside the margin. The stage closed in three
+rounds (setup +0.100 ns at slow, hold +0.052 ns at fast, 65 cells changed), and sign-off's
+electrical check passed with a worst capacitance slack of +5.15 fF.
+
 ECO margin
 ----------
 
