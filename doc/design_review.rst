@@ -6,7 +6,8 @@ The architecture plan was reviewed against the requirements before design work b
 working concrete cases through it by hand: area and pin counts against the floorplan, budgets
 across boundaries and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept, and the plan was corrected for each of
-them. Rows D1 to D10 are those findings. Rows S1 to S6 are cases from a second review of the
+them. Rows D1 to D10 are those findings, and rows D11 and D12 come from the same kind of review of
+the plan's second clock tree. Rows S1 to S6 are cases from a second review of the
 plan. Each showed a fault of the plan, and the specification settles it. Rows M1 to M3 come from
 the protocol models.
 
@@ -111,6 +112,28 @@ have run. The clock-tree, routing and sign-off runs have not.
      - The workload is defined: stripes of 4 to 32 members, slots at random among the open ones,
        all ports busy, the start-order rule kept and egr_tready high.
      - workload (fold_rate 3.864 at depth 2 on the RTL), narrow (3.487)
+   * - D11
+     - A leaf of eight flops on a clock gate copy breaks the clock pin slew limit. sg13g2_slgcp_1
+       reaches 154 ps at the slow corner into eight sg13g2_sdfrbp_1 clock pins (22 fF) with no
+       wire, 225 ps with the 124 um that eight bits at the macro pin pitch need, and 152 ps at
+       the typical corner. An sg13g2_buf_1 leaf is no better.
+     - high
+     - The leaf is sized at the slow corner: an sg13g2_buf_4 beside every gate copy, and an
+       sg13g2_buf_1 with an sg13g2_buf_4 on ungated clusters. Leaves wider than 120 um get an
+       sg13g2_buf_8 (added in r16).
+     - clock pin slew at slow, typical and fast in r16 at global route and after routing
+   * - D12
+     - Equal levels do not balance regions of unequal wire length. With roots at the channels'
+       west mouths the far bank slices lie about 2.95 mm from their root and the egress registers
+       about 3.6 mm, against about 1.6 mm in the west strip. At 0.16 to 0.24 ns a millimetre of
+       repeated buf_16 line, the channels arrive 0.22 to 0.33 ns after the west strip and the east
+       strip 0.33 to 0.49 ns after, over the 0.3 ns window.
+     - medium
+     - Roots at each channel's middle, a trunk matched to the longest line, and the insertion
+       restated as 2.4 to 2.6 ns. r16 also gave the east strip's registers to the channels, whose
+       middles are as far from them as from the channels' west ends.
+     - register arrivals by region at slow and fast in r16 at global route and after routing, and
+       the own clock check on the routed trial
    * - S1
      - A port pauses inside a page of an OPEN slot, the slot drains and is aborted, and firmware
        reopens it for a new stripe that includes the same die. The paused page resumes with

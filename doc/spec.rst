@@ -811,6 +811,162 @@ the slow corner and 0.41 ns at the fast one, 0.15 ns more than planned at slow b
 trees were aligned on placement parasitics. The worst hold slack is +0.163, +0.365 and +0.304 ns on
 B_DIN, B_ADDR and A_ADDR at the slow corner, and +0.043, +0.139 and +0.108 ns at the fast one.
 
+Second tree, trial r16
+----------------------
+
+The plan's second tree (architecture plan, section Clock tree, second version) is balanced by
+construction: every register lies the same number of cells below its region root, the roots are
+fed by matched lines, and clock gates are copied to the leaves. It was built through the closing
+stage in trial r16, on r15's placement, with the scripts of branch ``tree2`` at 6721a17. Its
+registers lie within 0.211 ns of their mean at slow and 0.112 ns at fast, every clock pin stays
+under 150 ps at every corner, setup is met at 9.709 ns (+0.068 ns) and it needs 701 hold buffers
+against r15's 3,406. But 75 endpoints fail at 9.346 ns against r15's 48, 61 of them copies of
+twelve clock gates whose enables reach over 800 um, so it fails one of the five conditions for
+taking it, and release 1.1 keeps the first tree. The rest of this section gives its derivation
+and r16's figures, for the next attempt.
+
+Leaves
+~~~~~~
+
+A clock gate alone cannot drive a leaf of eight flops. sg13g2_slgcp_1 reaches 154 ps at the slow
+corner into eight clock pins with no wire (Design review, row D11), so every gate drives one
+sg13g2_buf_4 beside it. Timed from Liberty with 25 fF of wire, the buf_4 switches eight flops in
+98 ps at slow, 65 ps at typical and 44 ps at fast. An ungated leaf needs a first cell that matches
+the gate's delay, and sg13g2_buf_1 is the nearest. Its leaf arrives 39, 25 and 16 ps before the
+gate leaf at slow, typical and fast. sg13g2_buf_2 is 10 ps faster still, and
+sg13g2_dlygate4sd1_1 69 ps slower than the gate.
+
+The registers of each gate, and the ungated registers of each region, are cut by location into
+``ceil(n / 8)`` clusters of equal size. Each cut runs across the longer side of the box, in
+proportion to the clusters that each side gets. Registers of one gate can lie far apart, and in
+r16's first tree 283 of 1,311 leaves spanned more than 150 um (half the perimeter of their box),
+some up to 1 mm, which made them up to 0.2 ns late. A cluster wider than 200 um is therefore
+halved again. At global route a buf_4 still reached 163 ps at slow on leaves of 160 to 200 um, with
+55 to 69 fF of wire, so a leaf wider than 120 um gets a buf_8 (518 of the 1,538 leaves). The halving
+has a cost, since it gives a context entry 11 to 15 gates where 7 would hold its 54 registers, and
+their common enable then reaches over about 800 um.
+
+.. list-table:: Leaves of r16
+   :header-rows: 1
+
+   * - Clock
+     - Clock gates
+     - Gate copies
+     - Gated leaves
+     - Ungated leaves
+   * - clk_core
+     - 157
+     - 981
+     - 1,138
+     - 383
+   * - clk_cfg
+     - 2
+     - 10
+     - 12
+     - 5
+
+Levels
+~~~~~~
+
+A region with ``n`` leaves needs ``b = ceil(n / 8)`` buffers at the bottom level. The root drives
+two buffers, one for each half of the region, so that both lie about as far from it. Below that,
+a buffer with ``r`` levels still to build gets ``ceil(b^(1/r))`` children, where ``b`` counts the
+bottom buffers below it, and the children share its leaves by location. Each buffer stands at the
+centroid of the leaves below it. Three levels serve up to 2 x 8 x 8 = 128 bottom buffers, or 1,024
+leaves, and the largest region has 793.
+
+.. list-table:: Region trees of r16
+   :header-rows: 1
+
+   * - Region
+     - Leaves
+     - Level 1
+     - Level 2
+     - Level 3
+   * - west strip
+     - 793
+     - 2
+     - 16
+     - 112
+   * - south channel
+     - 272
+     - 2
+     - 10
+     - 40
+   * - north channel
+     - 456
+     - 2
+     - 12
+     - 60
+
+Every register is therefore five cells below its region root: three buf_16, the leaf's first cell
+and its buffer. The tree builder's own trees on the same leaves had four or five levels in the two
+large regions and three in the east strip, and spread the registers over 0.60 ns at slow on
+placement parasitics. A root with four children in a channel saw its outer two 0.13 ns after the
+inner two, hence the two halves.
+
+Root placement and trunk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west root stands at the centroid of the west strip's leaves, and each channel root at the
+middle of the macro rows on the channel's centre line, so that no leaf of a channel lies more than
+about 1.5 mm from its root (Design review, row D12). The plan also gave the east strip a root of its
+own. In r16's first tree its 96 leaves came 0.22 ns before the rest at slow, because three levels
+of buf_16 with light loads are faster than the same levels in the large regions. The east strip's
+registers lie about as far from a channel's middle as the channel's west end does, so they joined
+the channels.
+
+The trunk lines rise 150 um west of the macros and run along the channel's centre line. The
+longest, to the north channel, is 3,518 um and sets the length of all three, in five stages of
+about 700 um. A buf_16 line costs about 0.25 ns a millimetre at slow at that spacing, against
+0.4 ns at the tree builder's 400 um. A shorter line swings out across its legs at every other
+stage, west in the strip and north and south in the channel, until the Manhattan distances
+between its stages add up to the same length. The roots then arrive within 42 ps of each other
+at slow and 17 ps at fast on global route parasitics (r16). The first trial's lines ran along the
+macros' edge, and one was routed round the corner of bank 1 (950 um of wire for a stage of
+670 um), which left 67 ps between the roots at slow.
+
+After routing the roots lie 151 ps apart at slow and 70 ps at fast, against the plan's 50 ps. One
+Manhattan length is not one delay, because vertical stages run on Metal4, with about twice the
+capacitance of Metal5, where horizontal stages run. The south line is mostly horizontal and its
+stages carry 53 to 74 fF, while the two rising stages of the north line carry 127 and 187 fF. The
+lines should be matched in vertical and in horizontal length separately.
+
+Insertion and offsets
+~~~~~~~~~~~~~~~~~~~~~
+
+Mean register insertion at slow is 2.07 ns in the routed trial, against 3.55 ns in r15. All
+clk_core registers share the port buffer, whose output sees the clock at 0.15 ns (r15 0.52 ns),
+and the registers of one region also share their trunk line and root. A path between regions
+therefore carries about 1.92 ns on each side that is not common, against 3.03 ns in r15, which the
+5% derate turns into about 0.19 ns against setup instead of 0.30 ns.
+
+The early macro clock gives the read path margin and covers the macros' large hold times on B_DIN
+and the addresses (1.04 and 0.97 ns at the slow corner with real slews). On a hold path into a
+macro the registers' branch counts early and the macro's late, but only below the point that they
+share. With register arrival ``R``, macro arrival ``M`` and ``C`` at the shared trunk net, the
+effective offset is ``0.95 (R - C) - 1.05 (M - C)``. B_DIN keeps about 0.08 ns of hold at slow
+when this is 0.73 ns (1.04 ns of hold, 0.44 ns of clock to output, 0.05 ns of hold uncertainty),
+so the offset ``R - M`` is aimed at ``(0.73 + 0.1 (R - C)) / 1.05`` for each channel, about
+0.83 ns with ``R - C`` near 1.4 ns. Delay cells beside a channel's macro root would make up a
+shortfall. The plan's offset of 0.85 ns for the first tree, whose branch shared only the port, is
+derived in the same way with ``C`` at zero (Design review, row D8).
+
+In r16's first trial the macro root stood at the end of the trunk and the tree builder made the
+branch. It came only 0.59 and 0.61 ns before its channel's registers at slow, and the repair put
+470 of its 782 hold buffers on the macro inputs. The branch of the column buffers, which taps the
+trunk one stage earlier, comes 0.84 and 0.89 ns early on placement parasitics against targets of
+0.83 ns (r16). The south channel needs no delay cell. The north channel's 0.89 ns lay just over the
+tolerance of 0.05 ns, and the alignment then kept its smallest cell, an sg13g2_buf_2, although it
+overshot to 0.74 ns. The alignment should not insert a cell that every size overshoots. clk_cfg
+needed two delay cells at its port.
+
+In the routed trial each macro's clock arrives 0.67 to 0.88 ns before its channel's registers at
+slow and 0.28 to 0.40 ns at fast, the least at the columns far from the root. The worst hold slack
+over the 16 macros is +0.164, +0.262 and +0.275 ns on B_DIN, B_ADDR and A_ADDR at slow, and
++0.097, +0.103 and +0.102 ns at fast. 251 of the 701 hold buffers feed macro inputs (192 on
+B_DIN, 59 on A_ADDR).
+
 Timing budget
 =============
 

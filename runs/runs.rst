@@ -207,6 +207,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 62,313
      - 1,277,916
      - SIGNOFF FAIL: the base's capacitance pin at 300.3 fF; 658 cells changed (1.06%)
+   * - r16
+     - 2
+     - closing stage trial, second clock tree on r15's placement, 4 threads
+     - +0.068
+     - 0.000
+     - +0.054 (fast)
+     - 0
+     - 0 router violations
+     - 53,947
+     - 1,114,495
+     - clock check passes (0.211 ns), 701 hold buffers; 75 endpoints fail at 9.346 ns against 48; not taken
    * - r18
      - 2
      - closing stage with the electrical margin on r15's repaired database, 4 threads
