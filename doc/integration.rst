@@ -8,12 +8,12 @@ in two revisions that share pins, outline, power grid and clock tree: the base r
 interface document, and the design behind them in the Corvus-RPE specification. Figures below
 come from run r07 of the base revision unless a row says otherwise. Pins, outline, power grid and
 scan chains are the same in every routed run since r05, and the clock, IR and power figures are
-from r15, the release build that both revisions of release 1.0 are made from.
+from r19, the release build that both revisions of release 1.1 are made from.
 
-The base revision is not signed off. In r15 one capacitance pin is 0.2 fF over its 300 fF limit at
-the slow corner, and its clock arrivals spread 0.338 ns from the mean against 0.3 ns. Setup and
-hold are met. Its views were written in the release run r15. The ECO revision's status is given
-in the README.
+The base revision is signed off (SIGNOFF PASS in r19). Its clock arrivals spread 0.340 ns from the
+mean at the slow corner against the specification's 0.3 ns, which the sign-off command does not
+judge and the project's own clock check fails. Its views were written in the release run r19.
+The ECO revision's status is given in the README.
 
 Outline and pins
 ================
@@ -119,7 +119,7 @@ from the hold margin of those paths.
 Inside the block, the clk_cfg tree is delayed at its root to match the mean clk_core register at
 the slow corner.
 The mean register arrival from each port is given below (own clock check on the final
-extraction of r15, the base that both revisions share, since the tree is frozen for the ECO). The timing views count
+extraction of r19, the base that both revisions share, since the tree is frozen for the ECO). The timing views count
 it into every arc, so the chip balances its own tree against the views and not against the
 ports.
 
@@ -132,9 +132,9 @@ ports.
      - typical
      - fast
    * - clk_core
-     - 3.551 ns
-     - 2.253 ns
-     - 1.535 ns
+     - 3.549 ns
+     - 2.252 ns
+     - 1.534 ns
    * - clk_cfg
      - 3.086 ns
      - 1.943 ns
@@ -290,9 +290,9 @@ and its measured drop is far below that.
      - Share of 1.2 V
      - Conditions
    * - VDD
-     - 1.77 mV
-     - 0.148%
-     - 247.6 mW on the sustained workload at 103 MHz, typical corner, r15
+     - 1.69 mV
+     - 0.14%
+     - 247.6 mW on the sustained workload at 103 MHz, typical corner, r19
    * - VSS
      - 1.56 mV
      - 0.13%

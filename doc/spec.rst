@@ -1808,3 +1808,18 @@ The revision ends with setup +0.070 ns and hold +0.100 ns in sign-off's slack ch
 cells changed in sign-off's count (485 added, 116 resized, 57 moved), 1.06% of the base. Sign-off
 reads one capacitance pin of the base over its limit (300.3 fF against 300 fF), which the rounds'
 count did not see, as for the base.
+
+Result in release 1.1 (e04)
+---------------------------
+
+The rounds ran on r19, whose 61,827 standard cells allow 1,854 changes. At 9.346 ns that base
+fails 43 endpoints at the slow corner, worst -0.263 ns. With the electrical margin in every round:
+
+* Round 1 left 12 endpoints failing after routing (-0.343 ns), with no repair stopped.
+* Round 2 left 6 (-0.149 ns) and sized one driver inside the capacitance margin.
+* Round 3's slow-stage sizing met setup (+0.115 ns).
+* Round 4 put 4 hold buffers where hold at the fast corner was under its 0.1 ns margin (+0.075 ns).
+
+The revision ends with setup +0.115 ns and hold +0.100 ns in sign-off's slack check, 683 cells
+changed in sign-off's count (514 added, 111 resized, 58 moved), 1.10% of the base, and SIGNOFF
+PASS.

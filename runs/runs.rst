@@ -229,6 +229,28 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 61,827
      - 1,269,508
      - sign-off's electrical check passes (run with --only electrical)
+   * - r19
+     - 2
+     - release 1.1, make signoff from a clean checkout (8cd7aa3), closing stage with the electrical margin
+     - +0.100
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations; sign-off DRC passed
+     - 61,827
+     - 1,269,508
+     - SIGNOFF PASS, 29 checks; own clock check 0.340 ns
+   * - e04
+     - 2
+     - 107 MHz ECO revision of r19, four rounds, in the release run
+     - +0.115 (at 9.346 ns)
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router violations
+     - 62,347
+     - 1,278,412
+     - SIGNOFF PASS, 30 checks; 683 cells changed (1.10%)
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -238,4 +260,4 @@ the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
 beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run of each revision, as
-``signoff run signoff/NAME.toml --record`` writes them (r15 for the base, e03 for the revision).
+``signoff run signoff/NAME.toml --record`` writes them (r19 for the base, e04 for the revision).

@@ -7,50 +7,46 @@ When every member page of a stripe has arrived, the slot's 256 parity beats leav
 AXI4-Stream egress port. Firmware opens, frees and aborts slots over a 32-bit AXI4-Lite port. The
 block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a timing ECO to 107 MHz.
 
-![Routed layout, run r15](runs/r15_final.png)
+![Routed layout, run r19](runs/r19_final.png)
 
-Release 1.0 is commit ff15632, built by `make signoff` from a clean checkout into an empty build
-folder (run r15 for the base, e03 for the ECO revision). The sign-off commands of that make
-stopped at once, because `signoff` does not take `--record` and `--release` together. The
-Makefile was corrected, and the recorded whole runs, the own checks, the views and the release
-runs were then made in the same checkout at a42a9dc to 6701f60. Those commits change only the
-Makefile, the documents, the pending list and the analysis scripts, and no stage was rebuilt
-except the revision's finishing stage and round reports, as the run record r15 sets out.
+Release 1.1 is commit 8cd7aa3, built by one `make signoff THREADS=8` from a clean checkout into an
+empty build folder (run r19 for the base, e04 for the ECO revision), followed by the two halves of
+`make release`, each once its revision's recorded run had ended. No step was done by hand. The
+commits after 8cd7aa3 hold the run records and documents only.
 
-Neither revision is signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF FAIL
-with 28 checks passed, and 29 under the release bars (`make release`). One capacitance pin is
-0.2 fF over its 300 fF limit at the slow corner (`u_egress/place16838/X`), which the flow's own
-extraction read just under the limit. Setup, hold, slew, fanout, DRC, LVS, IR drop, power and
-every function check pass. The own clock check reads the registers up to 0.338 ns from their
-mean against the specification's 0.3 ns. The ECO revision, `corvus_rpe_eco` at 107 MHz, reads
-SIGNOFF FAIL with 29 checks passed, on the same pin at 300.3 fF, and 30 passed under the
-release bars. It meets 107 MHz with 658 of its base's cells changed (1.06%, against 3%), and
-passes the frozen, goals, power and IR checks. Each open item stands in `signoff/pending` with
-its figure and run.
+Both revisions are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
+with 29 checks passed, and 30 under the release bars (record 20 of 20). The ECO revision,
+`corvus_rpe_eco` at 107 MHz, reads SIGNOFF PASS with 30 checks passed, and 31 under the release
+bars (record 22 of 22). Every own check passes on both but one: the register clock arrivals lie
+up to 0.340 ns from their mean at the slow corner against the specification's 0.3 ns, on both
+revisions, since the revision keeps the base's tree. The second clock tree of the plan met that
+limit in trial r16, but failed 75 endpoints at 9.346 ns against the first tree's 48, so release
+1.1 keeps the first tree. The base's size (61,827 cells against about 31,000) and the ECO margin
+of 0.4 ns are also open. Each open item stands in `signoff/pending` with its figure and run.
 
 ## Targets and results
 
 | target | specification | base revision, 103 MHz | run | ECO revision, 107 MHz | run |
 |---|---|---|---|---|---|
-| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.108 ns (sign-off, func, slow); shift met | r15 | setup +0.070 ns (sign-off, func, slow, at 9.346 ns); shift met | e03 |
-| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | r15 | met in both modes at every corner, worst +0.100 ns (fast) | e03 |
-| setup margin for the ECO | 0.4 ns | not reached: 48 endpoints fail at 9.346 ns, worst -0.255 ns (r09: 60, -0.394 ns) | r15 | | |
-| changed instances | at most 3% of the base's standard cells | | | 658 in sign-off's count (485 added, 116 resized, 57 moved), 1.06% of the base's cells; 663 in the rounds' count, which includes 5 antenna diodes, of 1,854 allowed (3% of 61,823) | e03 |
-| sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | r15 | 3.847 to 3.873 on the final netlist | e03 |
-| egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | r15 | 1.000 on the final netlist | e03 |
+| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.100 ns (sign-off, func, slow); shift met | r19 | setup +0.115 ns (sign-off, func, slow, at 9.346 ns); shift met | e04 |
+| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | r19 | met in both modes at every corner, worst +0.100 ns (fast) | e04 |
+| setup margin for the ECO | 0.4 ns | not reached: 43 endpoints fail at 9.346 ns, worst -0.263 ns | r19 | | |
+| changed instances | at most 3% of the base's standard cells | | | 683 in sign-off's count (514 added, 111 resized, 58 moved), 1.10% of the base's cells; 689 in the rounds' count, which includes 6 antenna diodes, of 1,854 allowed (3% of 61,827) | e04 |
+| sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | r19 | 3.847 to 3.873 on the final netlist | e04 |
+| egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | r19 | 1.000 on the final netlist | e04 |
 | ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | RTL | same RTL | |
 | last member written to first egress beat | at most 6 cycles | 5 (own latency check) | RTL | same RTL | |
-| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.96% | r15 | frozen | |
-| size | about 31,000 placed cells | 61,823 routed standard cells | r15 | 62,313 standard cells | e03 |
-| scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | r15 | the base's chains; every chain shifts on the final netlist | e03 |
-| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | up to 0.338 ns from the mean (slow); macro branch 1.19 ns early | r15 | frozen; up to 0.338 ns from the mean (slow), as the base | e03 |
-| clock pin slew | at most 150 ps at typical (sign-off) | met | r15 | met | e03 |
-| slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; 1 capacitance pin at 300.2 fF against 300 fF (slow) | r15 | slew and fanout met; the base's pin at 300.3 fF (slow) | e03 |
-| static IR drop | at most 3% per rail | 0.148% (1.77 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 247.6 mW on the workload | r15 | 0.15% (1.83 mV) on VDD, 0.14% on VSS; 257.5 mW on the workload at 9.346 ns | e03 |
-| DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | r15 | pass (as for the base); LVS pass | e03 |
-| equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | r15 | pass | e03 |
-| mutants, coverage | sign-off's bars | pass | r15 | same RTL | |
-| TopMetal2 | no shape | none drawn (own check) | r15 | none drawn (own check) | e03 |
+| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.96% | r19 | frozen | |
+| size | about 31,000 placed cells | 61,827 routed standard cells | r19 | 62,347 standard cells | e04 |
+| scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | r19 | the base's chains; every chain shifts on the final netlist | e04 |
+| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | up to 0.340 ns from the mean (slow); macro branch 1.18 ns early | r19 | frozen; as the base | e04 |
+| clock pin slew | at most 150 ps at typical (sign-off) | met (124 ps at typical) | r19 | met | e04 |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | r19 | met at every corner in both modes | e04 |
+| static IR drop | at most 3% per rail | 0.14% (1.69 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 247.6 mW on the workload, 61.2 mW of it in the clock network | r19 | 0.15% (1.76 mV) on VDD, 0.14% on VSS; 257.5 mW on the workload at 9.346 ns, 63.5 mW of it in the clock network | e04 |
+| DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | r19 | pass (as for the base); LVS pass | e04 |
+| equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | r19 | pass | e04 |
+| mutants, coverage | sign-off's bars | pass | r19 | same RTL | |
+| TopMetal2 | no shape | none drawn (own check) | r19 | none drawn (own check) | e04 |
 
 Figures come from the sign-off run named in the table, or from the flow's stage reports where the
 run record says so. Run records are in `runs/`, and the figures of the recorded sign-off runs in
@@ -64,14 +60,14 @@ revision's power grid on the layers that signal wires share. These scripts do, a
 runs them after each sign-off run (`make own-checks`, `make own-checks-eco`). Each fails on the
 bad inputs in `tests/cases` (`make own-checks-bad`).
 
-| check | what it reads | base revision (r15) | ECO revision (e03) |
+| check | what it reads | base revision (r19) | ECO revision (e04) |
 |---|---|---|---|
 | scan shift through all 16 chains, traced from the netlist | final netlist, Icarus | pass: 16 chains, longest 682 | pass: 16 chains, longest 682 |
 | no control output unknown after reset | RTL, Icarus, four-state | pass | same RTL |
 | ingress to parity written at most 8 cycles, last write to first egress beat at most 6 | RTL, directed bench | pass: 8 and 5 at worst | same RTL |
 | fold_rate and egress_rate on the synthesized and final netlists | the sign-off command's gate-level workload runs | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both |
 | starting utilization by the specification's definition | placed database | pass: 55.96% | same placement |
-| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | fail: clk_core up to 0.338 ns from the mean at slow; macro branch 1.19 ns early | fail: 0.338 ns from the mean at slow (frozen tree) |
+| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | fail: clk_core up to 0.340 ns from the mean at slow; macro branch 1.18 ns early | fail: 0.340 ns from the mean at slow (frozen tree) |
 | no TopMetal2 shape (TM2.bR if one is drawn) | GDS | pass: none drawn | pass: none drawn |
 | supply wiring equal to the base's on every layer | both final databases | | pass: equal on 8 layers |
 
@@ -101,7 +97,7 @@ models need Debian's `rumur`.
 | `make clock-leaves` | register arrivals by clock region, and the clk_core leaf drivers with registers over 0.25 ns above the mean, at each corner, for a build folder |
 | `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
-`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r15 ran with 8); results repeat at a fixed thread count. A stage is
+`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8); results repeat at a fixed thread count. A stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
@@ -109,7 +105,7 @@ rebuilt when the content of its inputs changes.
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/`, `model/rpe_ref.sv` | the self-checking testbench and its reference model |
+| `tb/`, `model/rpe_ref.sv` | the self-checking testbench and its reference model, locked with the limits |
 | `model/*.m` | Murphi models of the slot lifecycle and of the bank pipeline |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | synthesis settings, the flow's own Tcl stages and the hand-off views |
