@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/clock_layout.tcl
 source flow/stage_report.tcl
 source flow/clock_balance.tcl
+source flow/routed_clock.tcl
 set_propagated_clock [all_clocks]
 
 # The routed stage's extraction, one file for each corner as sign-off scales it. The typical
@@ -66,10 +67,12 @@ proc root_spread {} {
 
 proc trim_roots {} {
   set before [root_spread]
-  if {$before <= 0.05} {
-    return [format "Root trim: roots within %.3f ns at slow and fast, nothing trimmed" $before]
-  }
   set arrivals [root_arrivals slow]
+  set before_line [join [lmap {pin arrival} $arrivals {format "%s %.3f" [regsub {^clock_root_(.*)/A$} $pin {\1}] $arrival}] ", "]
+  if {$before <= 0.05} {
+    return [format "Root trim: roots within %.3f ns at slow and fast (at slow %s), nothing trimmed" $before \
+      $before_line]
+  }
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set trimmed {}
   dict for {pin arrival} $arrivals {
@@ -83,7 +86,7 @@ proc trim_roots {} {
     foreach master {sg13g2_buf_8 sg13g2_buf_4} {
       replace_cell $stage $master
       set time [lindex [clock_pin_arrivals [get_pins $pin] slow] 0]
-      if {[clock_pin_slew [get_pins $pin] slow] <= 0.15 && abs($latest - $time) < $best_gap} {
+      if {[clock_pin_slew [get_pins $pin] slow] < 0.135 && abs($latest - $time) < $best_gap} {
         set best $master
         set best_gap [expr {abs($latest - $time)}]
       }
@@ -92,13 +95,11 @@ proc trim_roots {} {
     lappend trimmed "[get_full_name $stage] $best"
   }
   set after [root_spread]
+  set after_line [join [lmap {pin arrival} [root_arrivals slow] {format "%s %.3f" [regsub {^clock_root_(.*)/A$} $pin {\1}] $arrival}] ", "]
   puts [format "eco: roots %.3f ns apart before the trim, %.3f ns after (%s)" $before $after \
     [join $trimmed ", "]]
-  if {$after > 0.1} {
-    error [format "eco: roots still %.3f ns apart after the trim, so the trunk must be routed again" $after]
-  }
-  return [format "Root trim: roots %.3f ns apart before, %.3f ns after, %s" $before $after \
-    [expr {[llength $trimmed] ? [join $trimmed ", "] : "nothing trimmed"}]]
+  return [format "Root trim: roots %.3f ns apart at slow or fast before (at slow %s), %.3f ns after (%s), %s" \
+    $before $before_line $after $after_line [expr {[llength $trimmed] ? [join $trimmed ", "] : "nothing trimmed"}]]
 }
 
 # REPAIR
@@ -111,6 +112,7 @@ set hold_margin 0.1
 set changed {}
 set balance_line "Clock leaf balance not run, since nothing needed repair"
 set trim_line "Root trim not run, since nothing needed repair"
+set slew_line "Clock slew repair not run, since nothing needed repair"
 set trunk [llength [get_cells -quiet clock_trunk_*]]
 set roots_apart [expr {$trunk ? [root_spread] : 0.0}]
 if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 || $roots_apart > 0.05} {
@@ -128,11 +130,29 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   # hold repair, which both build on their arrivals. Where the roots lie more than 50 ps apart at
   # slow or fast, the last trunk stage ahead of each early root is made smaller, sg13g2_buf_8 for
   # about 20 ps at slow or sg13g2_buf_4 for about 100 ps, as long as the root's input slew stays
-  # under 150 ps at slow. A smaller stage would break that limit, so a residue over 100 ps stops
-  # the stage: the trunk must then be routed again.
-  set trim_line "Root trim not run, since the tree has no trunk"
+  # under 135 ps at slow, since the trimmed nets are routed again later in this stage. What the
+  # trim leaves is skew between regions, which the paths between them pay for; the registers are
+  # judged instead, on this stage's own extraction, by the check that follows it
+  # (flow/eco_check.tcl).
   if {$trunk} {
     set trim_line [trim_roots]
+  }
+
+  # CLOCK SLEW, SECOND TREE
+  # Every clock tree pin (root, trunk, upper, group driver and leaf buffer inputs, gate CLK pins
+  # and register clock pins) is held under 135 ps at slow, the corner with the slowest edges, by
+  # upsizing the pin's driver, so that no level is added below a root. The macro branch is
+  # dont_touch and is left as its alignment built it.
+  if {$trunk} {
+    lassign [repair_clock_slew [clock_tree_pins] slow 0.135 4] slew_first slew_upsized slew_left
+    set file [open $::env(REPORT_DIR)/eco_clock_slew.rpt w]
+    puts $file "Clock tree pins over 0.135 ns at slow after the upsizing, with their slew (ns)"
+    puts $file [join $slew_left \n]
+    close $file
+    set slew_line [format "Clock slew at slow: %d clock tree pins over 0.135 ns, drivers upsized %s, %d left (eco_clock_slew.rpt)" \
+      $slew_first [expr {[dict size $slew_upsized] ? [join [lmap {change count} $slew_upsized {format "%s x%d" [join $change " to "] $count}] ", "] : "none"}] \
+      [llength $slew_left]]
+    puts "eco: $slew_line"
   }
 
   # The leaves are balanced again on the extraction, which differs from the global route
@@ -141,13 +161,17 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
     "Clock leaf balance: deviation from the mean %.3f ns before, %.3f ns planned, %d buffers" \
     {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22]]
 
+  # CLOCK SLEW, FIRST TREE
   # Sign-off holds clock pins to 150 ps at the typical corner. A leaf buffer legalized far from
   # its registers (400 um in r06) misses it, and a buffer is put at the centre of its loads. The
-  # repair keys on 135 ps, since rerouting moves a slew by a few picoseconds.
+  # repair keys on 135 ps, since rerouting moves a slew by a few picoseconds. The first tree keeps
+  # this repair unchanged, so that it still builds release 1.1's design.
   set late_loads [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[clock_pin_slew $pin typ] > 0.135} {
-      dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] $pin
+  if {!$trunk} {
+    foreach pin [all_registers -clock_pins] {
+      if {[clock_pin_slew $pin typ] > 0.135} {
+        dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
   }
   dict for {net loads} $late_loads {
@@ -230,7 +254,11 @@ set report [open $::env(REPORT_DIR)/eco.rpt w]
 puts $report [format "Stage eco, %.1f min" [expr {([clock seconds] - $stage_start) / 60.0}]]
 puts $report [format "Routed stage before repair: setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 puts $report "Electrical misses before repair $electrical_before"
-puts $report $trim_line
+# The first tree has no trunk, and its report stays as release 1.1's.
+if {$trunk} {
+  puts $report $trim_line
+  puts $report $slew_line
+}
 puts $report $balance_line
 puts $report "Nets rerouted [llength $changed]"
 puts $report "Router violations $violations"

@@ -197,7 +197,7 @@ ECO_SPEF = $(FLOW_BUILD)/eco
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
+$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/routed_clock.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
 	rm -f $@
 	$(call run_stage,$<,$@,flow/eco.tcl,$(REPAIR_SETTINGS) ROUTE_RC=$(ROUTE_RC))
 	$(call no_unmatched_names,$@)
@@ -205,6 +205,20 @@ $(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/ec
 $(ECO_SPEF)_%.spef: $(ECO_DB) $(call stamp,eco_rc,flow/extract.tcl)
 	rm -f $@
 	$(call run_stage,$<,$@,flow/extract.tcl,EXTRACT_CORNER=$*)
+
+# The repair stage ends with a check on its own extraction: with a trunk, a clk_core register more
+# than ECO_REGISTER_LIMIT ns from the mean at any corner stops the flow here
+# (REPORT_DIR/eco_check_stopped.rpt says why).
+ECO_CHECK = $(REPORT_DIR)/eco_check.rpt
+ECO_REGISTER_LIMIT = 0.27
+ECO_SPEF_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ECO_SPEF)_$(corner).spef)
+
+.PHONY: eco-check
+eco-check: $(ECO_CHECK)
+
+$(ECO_CHECK): $(ECO_DB) $(ECO_SPEF_FILES) $(call stamp,eco_check,flow/config.mk flow/eco_check.tcl flow/routed_clock.tcl flow/clock_balance.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS) REGISTER_LIMIT=$(ECO_REGISTER_LIMIT))
+	rm -f $@ $(REPORT_DIR)/eco_check_stopped.rpt
+	$(call run_stage,$<,$@,flow/eco_check.tcl,$(REPAIR_SETTINGS) ECO_SPEF=$(ECO_SPEF) REGISTER_LIMIT=$(ECO_REGISTER_LIMIT))
 
 # CLOSING ROUNDS
 # Each round reads the extraction of the one before, the first that of the repair stage, repairs
@@ -220,6 +234,7 @@ close_settings = $(REPAIR_SETTINGS) $(TREE_SETTINGS) ECO_BASE_DB=$(ECO_DB) ECO_I
 
 define close_round
 $(FLOW_BUILD)/close$(1).odb: $(call close_input_db,$(1)) $(foreach corner,$(EXTRACT_CORNERS),$(call close_input,$(1))_$(corner).spef) \
+    $(if $(filter 1,$(1)),$(ECO_CHECK)) \
     $(call stamp,close$(1),flow/close.tcl eco/steps.tcl flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS),$(call close_settings,$(call close_input,$(1))))
 	rm -f $$@
 	$$(call run_stage,$$<,$$@,flow/close.tcl,$(call close_settings,$(call close_input,$(1))))

@@ -149,3 +149,26 @@ trunk-report:
 	  openroad -exit -no_init -threads $(SLACK_THREADS) scripts/trunk_report.tcl
 	test -s $(TRUNK_REPORT)
 
+
+# PATHS BETWEEN REGIONS
+# Failing setup paths at slow and hold paths at fast between registers below different region
+# roots, with both roots' arrivals and whether the miss is laid at the roots, on any database
+# with a slow and fast extraction named PREFIX_CORNER.spef. REGION_PERIOD_NS sets the period;
+# below the base period the setup uncertainty stays the base's, as in the 107 MHz revision.
+REGION_BUILD ?= $(FLOW_BUILD)
+REGION_DB ?= $(REGION_BUILD)/final.odb
+REGION_SPEF ?= $(REGION_BUILD)/close$(lastword $(CLOSE_ROUNDS))
+REGION_PERIOD_NS ?= $(ECO_PERIOD_NS)
+REGION_OUT ?= $(REGION_BUILD)/reports
+REGION_PATHS ?= 20
+
+.PHONY: region-paths
+
+region-paths:
+	mkdir -p $(REGION_OUT)
+	$(report_session) CORE_PERIOD_NS=$(REGION_PERIOD_NS) UNCERTAINTY_PERIOD_NS=$(BASE_PERIOD_NS) \
+	  STAGE_INPUT=$(REGION_DB) REGION_SPEF=$(REGION_SPEF) REGION_PATHS=$(REGION_PATHS) \
+	  REGION_REPORT=$(REGION_OUT)/region_paths_$(REGION_PERIOD_NS).rpt \
+	  openroad -exit -no_init -threads $(SLACK_THREADS) scripts/region_paths.tcl > $(REGION_OUT)/region_paths.log 2>&1; \
+	  status=$$?; cat $(REGION_OUT)/region_paths.log; \
+	  test $$status -eq 0 && grep -q '^region_paths: report written' $(REGION_OUT)/region_paths.log

@@ -36,6 +36,7 @@ if {$parasitics eq ""} {
 source flow/stage_report.tcl
 source flow/clock_balance.tcl
 source flow/clock_layout.tcl
+source flow/routed_clock.tcl
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ARRIVALS
@@ -313,25 +314,17 @@ puts $report ""
 # The largest slew of either edge at every clock pin of a kind, and the pins over 150 ps.
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ *lgcp*"] -filter "lib_pin_name == CLK"]
 puts $report "Clock pin slew (ns, larger edge)"
-puts $report [format "  %-18s %6s %8s %8s %8s" pins count [join $corners " /"] "" ""]
-foreach {kind pins} [list "register clock" [concat [register_clock_pins clk_core] [register_clock_pins clk_cfg]] \
-    "clock gate CLK" $gate_pins \
-    "macro clock" [sram_clock_pins]] {
-  set worst {}
-  set over {}
-  foreach corner $corners {
-    set slews [lmap pin $pins {clock_pin_slew $pin $corner}]
-    lappend worst [format %.3f [tcl::mathfunc::max {*}$slews]]
-    set count 0
-    foreach slew $slews {
-      if {$slew > 0.15} {
-        incr count
-      }
-    }
-    lappend over $count
-  }
-  puts $report [format "  %-18s %6d %s, over 0.150: %s" $kind [llength $pins] [join $worst " / "] \
-    [join $over " / "]]
+puts $report [format "  %-22s %6s %8s %8s %8s" pins count [join $corners " /"] "" ""]
+foreach line [clock_slew_table [list "register clock" [concat [register_clock_pins clk_core] \
+    [register_clock_pins clk_cfg]] "clock gate CLK" $gate_pins "macro clock" [sram_clock_pins]] $corners] {
+  puts $report $line
+}
+puts $report ""
+
+# Every load pin of the clock network by kind, found from the clock ports down (flow/routed_clock.tcl).
+puts $report "Clock tree pin slew by kind (ns, larger edge, [join $corners /])"
+foreach line [clock_slew_lines [clock_tree_pins] $corners] {
+  puts $report $line
 }
 puts $report ""
 
