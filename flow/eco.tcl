@@ -83,16 +83,20 @@ proc trim_roots {} {
       -filter "direction == output"]]
     set best [get_property $stage ref_name]
     set best_gap [expr {$latest - $arrival}]
+    set tries {}
     foreach master {sg13g2_buf_8 sg13g2_buf_4} {
       replace_cell $stage $master
       set time [lindex [clock_pin_arrivals [get_pins $pin] slow] 0]
-      if {[clock_pin_slew [get_pins $pin] slow] < 0.135 && abs($latest - $time) < $best_gap} {
+      set slew [clock_pin_slew [get_pins $pin] slow]
+      lappend tries [format "%s %.3f ns, input %.0f ps%s" [regsub {^sg13g2_} $master ""] $time [expr {$slew * 1e3}] \
+        [expr {$slew < 0.135 ? "" : " refused"}]]
+      if {$slew < 0.135 && abs($latest - $time) < $best_gap} {
         set best $master
         set best_gap [expr {abs($latest - $time)}]
       }
     }
     replace_cell $stage $best
-    lappend trimmed "[get_full_name $stage] $best"
+    lappend trimmed "[get_full_name $stage] $best ([join $tries {; }])"
   }
   set after [root_spread]
   set after_line [join [lmap {pin arrival} [root_arrivals slow] {format "%s %.3f" [regsub {^clock_root_(.*)/A$} $pin {\1}] $arrival}] ", "]
