@@ -1051,9 +1051,30 @@ the context table's part of the strip, would be the next changes to try.
 The routed repair times the roots on the extraction before anything else. Where they lie more
 than 50 ps apart at slow or fast, the last trunk stage of each early root is resized to sg13g2_buf_8
 (about 20 to 25 ps at slow) or sg13g2_buf_4 (about 0.1 ns), whichever comes nearest the latest
-root with the root's input slew under 150 ps at slow (Design review, row D14). In r21, sg13g2_buf_4
-put the root inputs at 199 and 217 ps, and in r22 at 155 and 170 ps. A residue over 100 ps stops the
-stage, since the trunk must then be routed again.
+root with the root's input slew under 135 ps at slow, since the trimmed nets are routed again
+later in the same stage (Design review, rows D14 and D18). In r21, sg13g2_buf_4 put the root inputs
+at 199 and 217 ps, and in r22 at 155 and 170 ps. The stage's report gives every size tried, its
+root arrival and input slew, and which the bound refused.
+
+Up to r22 a residue over 100 ps stopped the stage. What the trim leaves is skew between regions,
+which the paths between them pay for, so the stage now goes on whatever the residue, and the
+registers are judged instead (Design review, rows D17 and D19). The stage ends with a check on its
+own extraction, made after its incremental route (``make eco-check``): for a tree with a trunk, a
+clk_core register more than 0.27 ns from the mean at slow, typical or fast stops the flow there.
+The 30 ps under the 0.3 ns limit cover the closing stage's incremental routes. The first tree is
+measured by the same check but never stopped, since its registers lie up to 0.340 ns from the mean
+(r19) and it still builds release 1.1's design; its routed repair report is release 1.1's. The
+check's report gives the root arrivals, the register deviation at three corners, the clock tree
+pin slew by kind, and the worst setup slack at slow and hold slack at fast between regions
+(launch and capture registers below different roots) beside those within one region. Paths from
+or to macros, ports and clk_cfg registers are in neither column.
+
+For the second tree the stage's own clock slew repair covers every clock tree pin at slow (root,
+trunk, upper, group driver and leaf buffer inputs, gate CLK pins and register clock pins): a pin
+over 135 ps gets its driver one size larger, up to sg13g2_buf_16, and no level is added (row D18).
+A pin whose driver is already sg13g2_buf_16, or is the dont_touch macro branch, is left and listed
+in the stage's clock slew report. The first tree keeps its repair: a buffer at the centre of the
+register clock pins over 135 ps at typical.
 
 Timing budget
 =============

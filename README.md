@@ -98,6 +98,7 @@ models need Debian's `rumur`.
 | `make bench`, `make mutants`, `make coverage` | the sign-off command's function checks |
 | `make model` | both Murphi protocol models (outside CI) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make close`, `make final` | the base flow's stages, each from the previous stage's database (`make grt` runs the clock leaf balance first, `make close` the closing rounds on the routed database) |
+| `make eco-check` | the routed repair's closing check on its own extraction: root arrivals, register deviation at three corners, clock tree pin slew by kind, setup and hold between regions; with the second tree it stops the flow where a register lies more than 0.27 ns from the mean |
 | `make eco-revision` | the 107 MHz ECO rounds on the base's final database, then fill, netlist and GDS, in `build/corvus_rpe_eco` |
 | `make views`, `make views VIEWS_REVISION=eco` | the hand-off views of a revision: GDS, LEF, netlist, SPEF and Liberty at three corners, SDC per mode, timing and IR reports |
 | `make signoff` | both revisions to GDS, a recorded whole sign-off run on each, the project's own checks and the views |
@@ -107,6 +108,7 @@ models need Debian's `rumur`.
 | `make endpoint-slack` | setup endpoints by slack at 9.709 and 9.346 ns for a build folder, or any database and slow extraction |
 | `make clock-leaves` | register arrivals by clock region, the part common to every register, the clock pin slews and the clock cells by kind at each corner, for a build folder or any database |
 | `make trunk-report`, `make macro-clock`, `make gate-enables`, `make stage-cells`, `make clock-picture` | the second tree's root arrivals and trunk stages; each macro's clock offset and hold slack; each clock gate's copies and enable slack at both periods; standard cells and hold buffers by stage; a picture of the clock nets |
+| `make region-paths` | failing setup paths at slow and hold paths at fast between clock regions, with both region roots' arrivals and whether the miss is laid at the roots, at 9.346 ns unless `REGION_PERIOD_NS` says otherwise |
 | `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
 `build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8); results repeat at a fixed thread count. A stage is
