@@ -147,9 +147,13 @@ that it was not run.
      - An sg13g2_buf_8 group driver beside each gate copy and each ungated sg13g2_buf_1, so that
        the first cell sees about 13 fF. The group net and leaf nets are timed at slow at the tree
        stage, buffer inputs included, and a group over 0.13 ns is halved.
-     - clock pin slew at every clock tree pin at three corners in r20 (global route) and in r21
-       and r22 (routed, 147 ps at most). The own clock check on a closed database was not run,
-       since neither routed trial passed the routed repair.
+     - clock pin slew at register, gate CLK and macro clock pins at three corners in r20 (global
+       route) and in r21 and r22 (routed, 147 ps at most). The buffer inputs of the tree were
+       measured only from r23 on (``make eco-check``, ``make clock-leaves``): on r22's routed
+       database group driver and leaf buffer inputs reach 104 and 131 ps at slow, but upper buffer
+       inputs 169 ps, one trunk input 176 ps and the macro branch's column buffer inputs 278 ps at
+       slow and 193 ps at fast. The own clock check on a closed database was not run, since
+       neither routed trial passed the routed repair.
    * - D14
      - The root trim comes too late and reaches too little. The leaf balance and the routed hold
        repair run at the start of the routed repair, so a trim after them would shift a region by

@@ -133,7 +133,9 @@ condition                                                          r21 and r22
 =================================================================  =====================================================
 own clock check at slow, typical and fast                          not run on a closed database; the routed databases
                                                                    read 0.297 and 0.225 ns at slow before repair
-every clock pin under 150 ps at every corner                       met on both routed databases (147 ps at most)
+every clock pin under 150 ps at every corner                       met at register, gate CLK and macro clock pins on
+                                                                   both routed databases (147 ps at most); the tree's
+                                                                   buffer inputs were not measured (see below)
 setup at 9.709 ns, hold at every corner, no electrical miss        not reached: the routed repair stopped
 fewer hold buffers and standard cells than r19                     not judged: the routed repair stopped
 ECO rounds close 9.346 ns within 3% of the trial base              not run
@@ -141,6 +143,14 @@ sign-off's slack, electrical, clocks and power on both databases   not run
 equivalence on the trial base, frozen on the ECO trial             not run
 scan shift through every chain on both                             not run
 =================================================================  =====================================================
+
+The slews above are at clock pins: register, gate CLK and macro clock pins. The inputs of the
+tree's own buffers were not measured for this record. Measured later on r22's routed database and
+extraction with the clock tree pin table of ``make clock-leaves`` (commit 0f4298a), group driver and
+leaf buffer inputs reach 104 and 131 ps at slow, upper buffer inputs 169 ps (eight over 150 ps at
+slow, none at typical), one trunk input 176 ps at slow and 149 ps at typical, and the inputs of the
+macro branch's column buffers 278, 227 and 193 ps at slow, typical and fast (seven, four and four
+over 150 ps).
 
 Not run, because neither trial passed the routed repair: the closing stage, fill and GDS, the four
 ECO rounds, every sign-off run, and the own scan and clock checks on a final netlist and
