@@ -7,8 +7,9 @@ working concrete cases through it by hand: area and pin counts against the floor
 across boundaries and corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept, and the plan was corrected for each of
 them. Rows D1 to D10 are those findings, rows D11 and D12 come from the same kind of review of
-the plan's second clock tree, and rows D13 to D15 from a review of that tree after its first
-routed trial (r16). Rows S1 to S6 are cases from a second review of the
+the plan's second clock tree, rows D13 to D15 from a review of that tree after its first
+routed trial (r16), and rows D16 to D20 from a review of it after its two further routed trials
+(r21, r22). Rows S1 to S6 are cases from a second review of the
 plan. Each showed a fault of the plan, and the specification settles it. Rows M1 to M3 come from
 the protocol models.
 
@@ -178,6 +179,57 @@ that it was not run.
        ECO trial, and the scan shift simulation through every chain on both.
      - not run: neither routed trial reached the closing stage, so there was no trial base or
        ECO trial to run them on (r22)
+   * - D16
+     - Carrying r22's database on is not what a clean build gives. r22 was routed with the flow of
+       commit 2397bad, and commit bcc8e64 later changed the tree's layout and stage scripts, which
+       are content inputs of every stage from the tree to the routed repair, so ``make`` at the
+       head would rebuild the folder from the tree stage, and the second tree had never been
+       routed at the head.
+     - high
+     - The carried trial is built from r19's placement by ``make`` at the head with the second
+       tree and 8 threads, its tree, trunk and leaf reports and routed figures are compared line
+       for line with r22's, and that build is the one judged.
+     - r23: every stage report from the tree stage to detailed routing, and the routed
+       extraction at three corners, equal r22's line for line (stage times aside), and so do the
+       trunk, leaf and gate enable reports on the routed database
+   * - D17
+     - The stop is measured before the same stage moves the clock again. The trim changes the
+       masters of the last trunk stages, so their nets lose their wires and are routed again after
+       a stop check and after the hold repair has timed them; one trunk stage's routing moved a
+       line by about 0.15 ns in r21 and r22.
+     - high
+     - The routed repair ends with a check on its own extraction, made after its incremental route
+       (``make eco-check``), and a register more than 0.27 ns from the mean at slow, typical or
+       fast stops the flow there.
+     - r23's routed repair check; the stop seen to fail on r21's routed database (0.297 ns at
+       slow)
+   * - D18
+     - Clock slew has no margin after the trim. The trim accepted a root input up to 150 ps at slow
+       on a net routed again later; buf_4 gave 155 and 170 ps in r22, gate CLK pins already reach
+       147 ps at slow, and the stage's slew repair looked only at register clock pins at typical.
+     - medium
+     - A trim size is taken only under 135 ps at slow, and for the second tree the stage's slew
+       repair covers every clock tree pin at slow and mends it by upsizing its driver.
+     - r23's routed repair report (each size tried, with the refusals) and clock tree pin slew by
+       kind at three corners in the check and in the trial record
+   * - D19
+     - The stop is not confined to the second tree. The routed repair is shared by both trees, and
+       the first tree's registers lie at 0.340 ns at slow (r19), so a stop on timed arrivals would
+       halt every clean build of release 1.1 at the routed repair.
+     - medium
+     - The stop applies only to a tree with a trunk, and always on timed arrivals; the first tree
+       is measured by the same check and not stopped.
+     - the first tree's routed repair built again at the head from r19's routed database (r23
+       record): its routed repair report equals r19's but for the stage time, and its check
+       reports without stopping
+   * - D20
+     - The rule for a further trial cannot tell a root miss from a wire miss. Paths between
+       regions also carry 1 to 3 mm of wire, and r22's routed misses at 9.346 ns reach -1.397 ns,
+       about ten times the 0.135 ns residue.
+     - medium
+     - A miss is laid at the roots only if the path's launch root arrives after its capture root
+       and the path fails by less than that difference at that corner.
+     - ``make region-paths``, the table of failing paths between regions in the r23 record
    * - S1
      - A port pauses inside a page of an OPEN slot, the slot drains and is aborted, and firmware
        reopens it for a new stripe that includes the same die. The paused page resumes with

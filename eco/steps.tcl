@@ -549,8 +549,28 @@ proc open_round {name} {
   set ::misses_before [timing_misses ${name}_misses_before]
 }
 
+# The second tree's trunk nets are routed at twice the width and spacing under a non-default rule.
+# Once they are routed, the rule is taken off before a round's routes: with it, the detailed
+# router ripped up parts of four trunk nets around a closing round's new cells and left them
+# unconnected (DRT-0206, checkConnectivity, r23's first closing round). The wires keep the widths
+# that the rule gave them, so their parasitics do not change; a part that the router routes again
+# gets the default width. The first tree has no such rule, and nothing changes for it.
+proc release_trunk_rules {} {
+  set released 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  if {$released} {
+    puts "eco: non-default rule taken off $released routed nets"
+  }
+}
+
 proc begin_repair {} {
   remove_fillers
+  release_trunk_rules
   set ::states_before [cell_states $::block]
   set ::clock_nets [dict create]
   set ::clock_cells [clock_tree_cells]
