@@ -130,6 +130,18 @@ else
 $(error CLOCK_TREE is '$(CLOCK_TREE)', and must be first or second)
 endif
 TREE_SETTINGS = CLOCK_TREE=$(CLOCK_TREE)
+
+# A build folder holds one tree. Every make run that names the folder rewrites its stamps for the
+# settings it is given, so a run with the other tree, even for a report, would leave every stage
+# from the tree on out of date (it did to r23's folder). The tree stage records its tree in the
+# folder, and a run with another tree stops here, before any stamp is written.
+TREE_FILE = $(FLOW_BUILD)/clock_tree
+FOLDER_TREE := $(shell cat $(TREE_FILE) 2>/dev/null)
+ifneq ($(FOLDER_TREE),)
+ifneq ($(FOLDER_TREE),$(CLOCK_TREE))
+$(error $(FLOW_BUILD) holds CLOCK_TREE=$(FOLDER_TREE), and this run gives CLOCK_TREE=$(CLOCK_TREE))
+endif
+endif
 CTS_TREE_DB = $(FLOW_BUILD)/cts_tree.odb
 CTS_DB = $(FLOW_BUILD)/cts.odb
 STAGE_SCRIPTS = flow/load.tcl flow/clock_layout.tcl flow/stage_report.tcl
@@ -141,6 +153,7 @@ cts: $(CTS_DB)
 $(CTS_TREE_DB): $(PLACE_DB) $(call stamp,cts_tree,flow/config.mk $(CTS_SCRIPT) $(CTS_HELPERS) flow/load.tcl flow/clock_layout.tcl $(CONSTRAINTS),$(CTS_SETTINGS) $(TREE_SETTINGS))
 	rm -f $@
 	$(call run_stage,$<,$@,$(CTS_SCRIPT),$(CTS_SETTINGS))
+	echo $(CLOCK_TREE) > $(TREE_FILE)
 	$(call no_unmatched_names,$@)
 
 $(CTS_DB): $(CTS_TREE_DB) $(call stamp,cts,flow/config.mk $(CTS_BRANCH_SCRIPT) flow/clock_align.tcl $(CTS_HELPERS) $(STAGE_SCRIPTS) $(CONSTRAINTS),$(CTS_SETTINGS) HOLD_SLACK_MARGIN=0.03 $(TREE_SETTINGS))
