@@ -549,28 +549,41 @@ proc open_round {name} {
   set ::misses_before [timing_misses ${name}_misses_before]
 }
 
+# ROUTING WITH THE TRUNK
 # The second tree's trunk nets are routed at twice the width and spacing under a non-default rule.
-# Once they are routed, the rule is taken off before a round's routes: with it, the detailed
-# router ripped up parts of four trunk nets around a closing round's new cells and left them
-# unconnected (DRT-0206, checkConnectivity, r23's first closing round). The wires keep the widths
-# that the rule gave them, so their parasitics do not change; a part that the router routes again
-# gets the default width. The first tree has no such rule, and nothing changes for it.
-proc release_trunk_rules {} {
-  set released 0
+# In r23's first closing round the detailed router ripped up parts of four of them around the
+# round's new cells and could not join them again (DRT-0206, checkConnectivity), with the rule
+# on the nets and with it taken off. Where the router stops so, the wires of every net with a
+# non-default rule are destroyed and the route is run again, so that those nets are routed whole
+# under their rule, as the routed repair routes the trunk nets that its trim resized. The round's
+# summary says so. The first tree has no such net, and an error there is not caught.
+set ::trunk_reroutes {}
+proc route_round {route_args} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
+  }
+  set nets {}
   foreach net [$::block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr released
+      lappend nets $net
     }
   }
-  if {$released} {
-    puts "eco: non-default rule taken off $released routed nets"
+  if {![llength $nets] || ![string match *DRT-0206* $message]} {
+    error $message
   }
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  lappend ::trunk_reroutes "Detailed route stopped ($message); the [llength $nets] trunk nets were routed again whole"
+  puts "eco: [lindex $::trunk_reroutes end]"
+  detailed_route {*}$route_args
 }
 
 proc begin_repair {} {
   remove_fillers
-  release_trunk_rules
   set ::states_before [cell_states $::block]
   set ::clock_nets [dict create]
   set ::clock_cells [clock_tree_cells]
@@ -662,7 +675,7 @@ proc end_round {} {
 
   # Detailed route
   set route_args [list -output_drc $::env(REPORT_DIR)/${round_name}_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
+  route_round $route_args
   set violations [drt::detailed_route_num_drvs]
 
   # Antennas
@@ -673,7 +686,7 @@ proc end_round {} {
     repair_wire_antennas
     check_placement -verbose
     global_connect
-    detailed_route {*}$route_args
+    route_round $route_args
     set violations [drt::detailed_route_num_drvs]
     set antenna_nets [check_antennas -report_file $antenna_report]
   }
@@ -697,7 +710,8 @@ proc end_round {} {
   set lines [misses_lines "Input of $round_name" $::misses_before]
   lappend lines "Changed by $round_name: [change_summary $round_changes],\
     [llength [dict get $round_changes rewired]] rewired" "Nets rerouted $rerouted" \
-    "Router violations $violations" "Nets over the antenna ratio $antenna_nets" {*}$::repair_stops
+    "Router violations $violations" "Nets over the antenna ratio $antenna_nets" {*}$::trunk_reroutes \
+    {*}$::repair_stops
   set file [open $::env(REPORT_DIR)/${round_name}_summary.txt w]
   puts $file [join $lines \n]
   close $file
