@@ -219,10 +219,13 @@ $(ECO_SPEF)_%.spef: $(ECO_DB) $(call stamp,eco_rc,flow/extract.tcl)
 	rm -f $@
 	$(call run_stage,$<,$@,flow/extract.tcl,EXTRACT_CORNER=$*)
 
-# The repair stage ends with a check on its own extraction: with a trunk, a clk_core register more
-# than ECO_REGISTER_LIMIT ns from the mean at any corner stops the flow here
+# With the second tree the repair stage ends with a check on its own extraction: a clk_core
+# register more than ECO_REGISTER_LIMIT ns from the mean at any corner stops the flow here
 # (REPORT_DIR/eco_check_stopped.rpt says why).
 ECO_CHECK = $(REPORT_DIR)/eco_check.rpt
+# The first tree's flow does not wait for the check, so that it builds release 1.1's design as it
+# was.
+ECO_CHECK_GATE = $(if $(filter second,$(CLOCK_TREE)),$(ECO_CHECK))
 ECO_REGISTER_LIMIT = 0.27
 ECO_SPEF_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ECO_SPEF)_$(corner).spef)
 
@@ -247,7 +250,7 @@ close_settings = $(REPAIR_SETTINGS) $(TREE_SETTINGS) ECO_BASE_DB=$(ECO_DB) ECO_I
 
 define close_round
 $(FLOW_BUILD)/close$(1).odb: $(call close_input_db,$(1)) $(foreach corner,$(EXTRACT_CORNERS),$(call close_input,$(1))_$(corner).spef) \
-    $(if $(filter 1,$(1)),$(ECO_CHECK)) \
+    $(if $(filter 1,$(1)),$(ECO_CHECK_GATE)) \
     $(call stamp,close$(1),flow/close.tcl eco/steps.tcl flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS),$(call close_settings,$(call close_input,$(1))))
 	rm -f $$@
 	$$(call run_stage,$$<,$$@,flow/close.tcl,$(call close_settings,$(call close_input,$(1))))
