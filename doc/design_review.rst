@@ -217,11 +217,10 @@ that it was not run.
        the first tree's registers lie at 0.340 ns at slow (r19), so a stop on timed arrivals would
        halt every clean build of release 1.1 at the routed repair.
      - medium
-     - The stop applies only to a tree with a trunk, and always on timed arrivals; the first tree
-       is measured by the same check and not stopped.
-     - the first tree's routed repair built again at the head from r19's routed database (r23
-       record): its routed repair report equals r19's but for the stage time, and its check
-       reports without stopping
+     - The stop applies only to a tree with a trunk, and always on timed arrivals; the first
+       tree's flow does not wait for the check.
+     - the first tree's routed repair built again with this flow from r19's routed database (r23
+       record): its routed repair report equals r19's but for the stage time
    * - D20
      - The rule for a further trial cannot tell a root miss from a wire miss. Paths between
        regions also carry 1 to 3 mm of wire, and r22's routed misses at 9.346 ns reach -1.397 ns,

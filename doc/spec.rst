@@ -1061,10 +1061,10 @@ which the paths between them pay for, so the stage now goes on whatever the resi
 registers are judged instead (Design review, rows D17 and D19). The stage ends with a check on its
 own extraction, made after its incremental route (``make eco-check``): for a tree with a trunk, a
 clk_core register more than 0.27 ns from the mean at slow, typical or fast stops the flow there.
-The 30 ps under the 0.3 ns limit cover the closing stage's incremental routes. The first tree is
-measured by the same check but never stopped, since its registers lie up to 0.340 ns from the mean
-(r19) and it still builds release 1.1's design; its routed repair report is release 1.1's. The
-check's report gives the root arrivals, the register deviation at three corners, the clock tree
+The 30 ps under the 0.3 ns limit cover the closing stage's incremental routes. The first tree's
+flow does not wait for the check and is never stopped by it, since its registers lie up to
+0.340 ns from the mean (r19) and it still builds release 1.1's design; its routed repair report is
+release 1.1's. The check's report gives the root arrivals, the register deviation at three corners, the clock tree
 pin slew by kind, and the worst setup slack at slow and hold slack at fast between regions
 (launch and capture registers below different roots) beside those within one region. Paths from
 or to macros, ports and clk_cfg registers are in neither column.
