@@ -230,7 +230,14 @@ ECO_REGISTER_LIMIT = 0.27
 ECO_SPEF_FILES = $(foreach corner,$(EXTRACT_CORNERS),$(ECO_SPEF)_$(corner).spef)
 
 .PHONY: eco-check
+# The check's walk down the clock nets follows the second tree's nets, which the tree stages make
+# at the top of the design; the first tree's cross module boundaries, and it is not checked.
+ifeq ($(CLOCK_TREE),second)
 eco-check: $(ECO_CHECK)
+else
+eco-check:
+	@echo "eco-check: FAIL the routed repair's check is made for the second tree only (CLOCK_TREE=second)"; exit 1
+endif
 
 $(ECO_CHECK): $(ECO_DB) $(ECO_SPEF_FILES) $(call stamp,eco_check,flow/config.mk flow/eco_check.tcl flow/routed_clock.tcl flow/clock_balance.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS) REGISTER_LIMIT=$(ECO_REGISTER_LIMIT))
 	rm -f $@ $(REPORT_DIR)/eco_check_stopped.rpt

@@ -322,9 +322,15 @@ foreach line [clock_slew_table [list "register clock" [concat [register_clock_pi
 puts $report ""
 
 # Every load pin of the clock network by kind, found from the clock ports down (flow/routed_clock.tcl).
-puts $report "Clock tree pin slew by kind (ns, larger edge, [join $corners /])"
-foreach line [clock_slew_lines [clock_tree_pins] $corners] {
-  puts $report $line
+# The walk follows the second tree's clock nets, which its stages make at the top of the design;
+# the first tree's cross module boundaries, so its table is not made.
+if {[llength [get_cells -quiet clock_trunk_*]]} {
+  puts $report "Clock tree pin slew by kind (ns, larger edge, [join $corners /])"
+  foreach line [clock_slew_lines [clock_tree_pins] $corners] {
+    puts $report $line
+  }
+} else {
+  puts $report "Clock tree pin slew by kind: not made, since the tree has no trunk (first tree)"
 }
 puts $report ""
 

@@ -35,6 +35,10 @@ source flow/clock_balance.tcl
 source flow/routed_clock.tcl
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# The walk down the clock nets follows the second tree's nets only (flow/routed_clock.tcl).
+if {![llength [get_cells -quiet clock_trunk_*]]} {
+  fail "the database has no trunk: the report is made for the second tree only"
+}
 set regions [region_registers [clock_tree_pins]]
 if {[dict size $regions] < 2} {
   fail "[dict size $regions] region below a root, so no path between regions"
