@@ -201,8 +201,10 @@ that it was not run.
      - The routed repair ends with a check on its own extraction, made after its incremental route
        (``make eco-check``), and a register more than 0.27 ns from the mean at slow, typical or
        fast stops the flow there.
-     - r23's routed repair check; the stop seen to fail on r21's routed database (0.297 ns at
-       slow)
+     - the stop seen to fail on r21's routed database (0.297 ns at slow) and pass on r22's; r23's
+       check passed (0.198 / 0.148 / 0.110 ns), but on an extraction where the north trunk line's
+       rising stage was not whole (23.5 fF for 896 um), so r23 does not cover this row; the own
+       clock check on r23's final database passes (0.208 / 0.150 / 0.110 ns)
    * - D18
      - Clock slew has no margin after the trim. The trim accepted a root input up to 150 ps at slow
        on a net routed again later; buf_4 gave 155 and 170 ps in r22, gate CLK pins already reach
@@ -210,8 +212,9 @@ that it was not run.
      - medium
      - A trim size is taken only under 135 ps at slow, and for the second tree the stage's slew
        repair covers every clock tree pin at slow and mends it by upsizing its driver.
-     - r23's routed repair report (each size tried, with the refusals) and clock tree pin slew by
-       kind at three corners in the check and in the trial record
+     - r23's routed repair report (buf_4 refused at 155 and 170 ps) and clock tree pin slew by
+       kind at three corners in its check and record; the upsizing mended none of the 30 pins over
+       135 ps at slow, all driven by sg13g2_buf_16 or the dont_touch macro branch
    * - D19
      - The stop is not confined to the second tree. The routed repair is shared by both trees, and
        the first tree's registers lie at 0.340 ns at slow (r19), so a stop on timed arrivals would
@@ -219,8 +222,8 @@ that it was not run.
      - medium
      - The stop applies only to a tree with a trunk, and always on timed arrivals; the first
        tree's flow does not wait for the check.
-     - the first tree's routed repair built again with this flow from r19's routed database (r23
-       record): its routed repair report equals r19's but for the stage time
+     - the first tree's routed repair built again at commit 53217b6 from r19's routed database
+       (8 threads): its routed repair report equals r19's but for the stage time
    * - D20
      - The rule for a further trial cannot tell a root miss from a wire miss. Paths between
        regions also carry 1 to 3 mm of wire, and r22's routed misses at 9.346 ns reach -1.397 ns,
@@ -228,7 +231,8 @@ that it was not run.
      - medium
      - A miss is laid at the roots only if the path's launch root arrives after its capture root
        and the path fails by less than that difference at that corner.
-     - ``make region-paths``, the table of failing paths between regions in the r23 record
+     - ``make region-paths`` on r23's final database: at 9.709 ns 14 of 20 listed north-to-west
+       misses are laid at the roots, the rest and every miss within one region are not
    * - S1
      - A port pauses inside a page of an OPEN slot, the slot drains and is aborted, and firmware
        reopens it for a new stripe that includes the same die. The paused page resumes with

@@ -1076,6 +1076,24 @@ A pin whose driver is already sg13g2_buf_16, or is the dont_touch macro branch, 
 in the stage's clock slew report. The first tree keeps its repair: a buffer at the centre of the
 register clock pins over 135 ps at typical.
 
+Carried trial
+~~~~~~~~~~~~~
+
+r23 is r22 carried on under these rules, built at the head of the flow from r19's placement; up
+to detailed routing it equals r22 line for line. The trim took sg13g2_buf_8 on the west and south
+lines and refused sg13g2_buf_4 (155 and 170 ps), and the upsizing mended none of the 30 clock tree
+pins over 135 ps at slow, every one driven by an sg13g2_buf_16 or the macro branch. Its final
+database meets the arrival limit (registers within 0.208, 0.150 and 0.110 ns of the mean at slow,
+typical and fast), with 2,666 clock cells, 1,182 hold buffers, 53,392 standard cells and 20.93 mW
+in the clock network (sign-off), but setup at 9.709 ns fails by 0.635 ns at the crossbar's bank 1
+clock gate and its data registers, so the tree is not taken.
+
+Two faults of the flow showed there. The routed repair left part of the north line's rising stage
+unrouted without an error (23.5 fF on its extraction against 140.8 fF routed), so its check read
+the north root 0.17 ns early; and the closing rounds' router then stopped on four trunk nets
+(DRT-0206). A closing or ECO round that stops so now routes the trunk nets again whole, which
+brought the north root back to 1.109 ns. The routed repair has no such guard yet.
+
 Timing budget
 =============
 

@@ -284,6 +284,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 52,760
      - 1,091,659
      - roots 0.153 ns apart after routing, 0.135 ns after the trim; stopped, so the tree is not taken (sixth attempt at the arrival limit)
+   * - r23
+     - 2
+     - GDS, r22 carried on under the rule that judges the registers, 8 threads (routed repair at 53217b6, closing stage at 635118a)
+     - -0.635
+     - -15.360
+     - +0.096 (fast)
+     - 0
+     - 0 router violations
+     - 53,392
+     - 1,100,943
+     - registers within 0.208 ns of their mean at slow (own clock check passes), 1,182 hold buffers, clock power 20.93 mW; setup at 9.709 ns fails at the crossbar's bank 1 gate, so the tree is not taken
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and

@@ -13,11 +13,11 @@ Release 1.1 is commit 8cd7aa3, built by one `make signoff THREADS=8` from a clea
 empty build folder (run r19 for the base, e04 for the ECO revision), followed by the two halves of
 `make release`, each once its revision's recorded run had ended. No step was done by hand. The
 commits after 8cd7aa3 hold run records and documents, the second clock tree behind
-`CLOCK_TREE=second`, and report scripts. For the first tree they change the stage scripts'
-text but not what they build: built again from r19's placement through the closing stage at 8
-threads, every stage report and every extraction equals r19's, but for one new line in the routed
-repair's report ("Root trim not run, since the tree has no trunk"). Fill, GDS and sign-off were not
-run again.
+`CLOCK_TREE=second`, the routed repair's check and the rounds' trunk reroute for that tree, and
+report scripts. For the first tree they change the stage scripts' text but not what they build:
+built again from r19's placement through the closing stage at 8 threads, every stage report and
+every extraction equals r19's, and the routed repair, built again since its last change, gives
+r19's report but for the stage time. Fill, GDS and sign-off were not run again.
 
 Both revisions are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
 with 29 checks passed, and 30 under the release bars (record 20 of 20). The ECO revision,
@@ -30,7 +30,12 @@ limit in trial r16, but failed 75 endpoints at 9.346 ns against the first tree's
 sets out (leaf groups, enable trees built with the gate copies, a trunk matched by direction) and
 taken through global route (r20) and two routed trials (r21, r22). Both stopped at the routed
 repair, because the region roots lay 0.209 and 0.153 ns apart after routing, more than the root
-trim may mend, so the first tree stays and no release 1.2 was made. The base's size (61,827
+trim may mend. Under the plan's later rule, which judges the registers instead of the roots, r22
+was carried on as r23 through the closing stage, GDS and the ECO rounds (e05). r23 meets the
+arrival limit (0.208 ns at slow, own clock check passing), with 1,182 hold buffers, 53,392 cells
+and 20.93 mW in the clock network against r19's 3,406, 61,827 and 61.16 mW, but its setup at
+9.709 ns fails by 0.635 ns at the crossbar's bank 1 clock gate, so the tree is not taken: the first
+tree stays, `make signoff` builds release 1.1's design, and no release 1.2 was made. The base's size (61,827
 cells against about 31,000) and the ECO margin of 0.4 ns are also open. Each open item stands in
 `signoff/pending` with its figure and run.
 
@@ -104,7 +109,7 @@ models need Debian's `rumur`.
 | `make signoff` | both revisions to GDS, a recorded whole sign-off run on each, the project's own checks and the views |
 | `make release` | each revision's whole sign-off run under the release bars, after `make signoff` |
 | `make own-checks`, `make own-checks-eco`, `make own-checks-bad` | the project's own checks on each revision, and each check on its bad inputs |
-| `CLOCK_TREE=second` | on any flow target: the second clock tree (leaf groups, region trees, matched trunk) in place of the first, which is the default and the one released |
+| `CLOCK_TREE=second` | on any flow target: the second clock tree (leaf groups, region trees, matched trunk) in place of the first, which is the default and the one released; a build folder keeps the tree it was built with, and make stops on a run that names the other |
 | `make endpoint-slack` | setup endpoints by slack at 9.709 and 9.346 ns for a build folder, or any database and slow extraction |
 | `make clock-leaves` | register arrivals by clock region, the part common to every register, the clock pin slews and the clock cells by kind at each corner, for a build folder or any database |
 | `make trunk-report`, `make macro-clock`, `make gate-enables`, `make stage-cells`, `make clock-picture` | the second tree's root arrivals and trunk stages; each macro's clock offset and hold slack; each clock gate's copies and enable slack at both periods; standard cells and hold buffers by stage; a picture of the clock nets |
