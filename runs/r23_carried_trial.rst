@@ -118,8 +118,15 @@ table register, runs through the scheduler (about 9.4 ns of data path at slow, w
 sg13g2_buf_1 driving 164 fF at 1.03 ns of slew) and ends at a gate copy's GATE pin, whose CLK sees
 the clock at 1.65 ns against 2.38 ns at the launching register, both in the west region. The
 rounds' timing repair counted 5 and 14 violating endpoints where the rounds' own timing reports
-counted 100 and 95 in func mode at slow; why the repair saw so few was not found. The closing
-stage sized the buf_1 up in round 3 only.
+counted 100 and 95 in func mode at slow, and in round 1 it started from a worst slack of -0.006 ns
+against its 0.1 ns margin where the round's report read -0.511 ns. Each round first resizes the
+slow stages on failing paths and repairs and relieves drivers over their limits (in round 1, 33
+slow stages and 21 drivers resized and 18 buffers put in, among them the crossbar's buffers on
+these paths), and OpenROAD then warns that it has no
+estimated parasitics and uses wire load models (EST-0027). The likely cause, read from the logs
+and not tested, is that the nets whose drivers a round changes lose their extracted parasitics in
+the repair's view and are timed with wire load models, so the repair sees them nearly free of
+wire. The closing stage sized the path's sg13g2_buf_1 up in round 3 only.
 
 Failing paths between regions
 -----------------------------
@@ -296,8 +303,10 @@ What is left
 * Setup at 9.709 ns: the crossbar's bank 1 gate and data registers, fed from the context table
   through the scheduler, fail by up to 0.635 ns within the west region. The gate copies' clock
   arrives about 0.7 ns before their launching register's (1.65 against 2.38 ns at slow on the
-  worst path), where the review of the plan took about 0.45 ns; and the rounds' repair saw only a few of the failing endpoints.
-  Neither was changed here.
+  worst path), where the review of the plan took about 0.45 ns; and the rounds' repair saw only a few of the failing endpoints,
+  likely because nets whose drivers the round had just resized are timed with wire load models in
+  its view (above). That applies to the first tree's closing stage too, and was not changed here,
+  since release 1.1 is built by it.
 * By the plan's rule the 14 north-to-west misses laid at the roots allow one more routed trial,
   with the north line's rising stage kept out of the context table's part of the strip or the
   trunk nets routed ahead of the signal nets. It was not run in this session; the worst misses,
