@@ -1086,7 +1086,12 @@ pins over 135 ps at slow, every one driven by an sg13g2_buf_16 or the macro bran
 database meets the arrival limit (registers within 0.208, 0.150 and 0.110 ns of the mean at slow,
 typical and fast), with 2,666 clock cells, 1,182 hold buffers, 53,392 standard cells and 20.93 mW
 in the clock network (sign-off), but setup at 9.709 ns fails by 0.635 ns at the crossbar's bank 1
-clock gate and its data registers, so the tree is not taken.
+clock gate and its data registers, so the tree is not taken. Its ECO revision (e05) closed
+9.346 ns in two rounds with 165 cells changed, and passes sign-off's slack, electrical, clocks,
+power and frozen checks. The closing stage resizes slow stages and drivers before its timing
+repair, and the repair then counted only 5 to 14 of the 65 to 100 failing endpoints, likely
+because the nets it had just changed are timed with wire load models in its view; the ECO rounds
+repair first.
 
 Two faults of the flow showed there. The routed repair left part of the north line's rising stage
 unrouted without an error (23.5 fF on its extraction against 140.8 fF routed), so its check read

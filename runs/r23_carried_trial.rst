@@ -13,7 +13,12 @@ typical and fast, and the own clock check passes. It needs 1,182 hold buffers an
 cells against r19's 3,406 and 61,827, and sign-off reads 20.93 mW in the clock network against
 61.16 mW. But the closing stage left setup at 9.709 ns failing, -0.635 ns at 65 endpoints, all at
 the crossbar's bank 1 clock gate and the data registers behind it, so the tree is not taken: the
-first tree stays the default and ``make signoff`` still builds release 1.1's design. Of the failing
+first tree stays the default and ``make signoff`` still builds release 1.1's design. Every other
+condition is met, on both databases, with clock pins read as sign-off reads them (register, gate
+CLK and macro clock pins; some of the tree's own buffer inputs are over 150 ps at slow, see the
+slew table): e05 closes 9.346 ns in two ECO rounds with 165 cells changed
+(0.31%), and sign-off's slack, electrical, clocks and power checks, the equivalence and frozen
+checks, the own clock check and the scan shift simulation pass there. Of the failing
 paths between regions that the region report lists, 14 are laid at the roots by the plan's rule,
 which allows one more routed trial; it was not run (see "What is left").
 
@@ -261,9 +266,50 @@ Each in a folder of its own, from the checkout at 635118a::
 The 107 MHz revision (e05)
 --------------------------
 
-The four ECO rounds at 9.346 ns (``make eco-revision``, 8 threads, change limit 1,601 cells, 3% of
-the trial base's) were running when this part of the record was written, and their results are
-not yet in it.
+``make eco-revision`` (8 threads, flow of 635118a) ran the four rounds at 9.346 ns on r23's final
+database, with a change limit of 1,601 cells (3% of the trial base's 53,392). The rounds' own
+count against the limit, after each round's routing:
+
+=======  ====================================  ==========  =========================================
+round    changed in the round                  total       timed on its own extraction at 9.346 ns
+=======  ====================================  ==========  =========================================
+input    --                                    --          setup -0.998 ns (90 endpoints), hold +0.096
+1        3 added, 93 resized, 45 moved         142         setup +0.066, hold +0.075 (fast)
+2        23 added, 1 resized                   167         setup +0.021, hold +0.101 (fast)
+3        nothing, input passed on              167         setup +0.021, hold +0.101
+4        nothing, input passed on              167         setup +0.021, hold +0.101
+=======  ====================================  ==========  =========================================
+
+Round 1's setup repair stopped once with RSZ-0074 and closed the 90 endpoints when run again
+without buffering. Round 2's router stopped with DRT-0206 and the trunk nets were routed again
+whole; the frozen check compares the clock tree's cells, places and sinks, not its wires, and
+passes, and the registers' arrivals after the revision equal the base's within 2 ps. Sign-off
+counts 165 cells changed (26 added, 94 resized, 45 moved, 0.31%) and 330 nets rerouted. The
+revision has 53,420 standard cells and 1,207 hold buffers. Setup endpoints at 9.346 ns on the last
+round's extraction: none below 0, 6 under 0.1 ns, 3 from 0.1 to 0.2 ns, 56 from 0.2 to 0.35 ns,
+worst +0.021 ns (``make endpoint-slack``); ``make region-paths`` finds no failing path.
+
+That the rounds closed in one step what the base's closing stage could not is further evidence for
+the cause given above: round 1 of the revision repairs timing before it resizes anything, and its
+repair counted all 90 failing endpoints.
+
+Each in a folder of its own, from the checkout at 635118a::
+
+   signoff run signoff/corvus_rpe_eco.toml -D build=... -D base=... --only slack,electrical,clocks,power -j 4 --out ...
+   PASS  electrical   19 of 19 items passed, 192 s
+   PASS  slack        39 of 39 items passed, 192 s
+   PASS  power        4 of 4 items passed, 355 s
+   PASS  clocks       16 of 16 items passed, 574 s
+   figures: power_mw=213.93 period_ns=9.346 setup_slack_ns=0.021254 hold_slack_ns=0.10063
+   (clock_power_mw 21.75)
+
+   signoff run signoff/corvus_rpe_eco.toml -D build=... -D base=... --only frozen -j 2 --out ...
+   PASS  frozen       8 of 8 items passed, 103 s
+
+   make check-clocks: clk_core registers slow 0.208, typ 0.150, fast 0.109 from the mean
+   clock_skew: PASS register arrivals within 0.3 ns of their mean at every corner
+
+   make check-scan (final netlist of the revision, 16 chains): SCAN PASS, check-scan: PASS
 
 Conditions for taking the tree
 ------------------------------
@@ -280,11 +326,12 @@ setup at 9.709 ns, hold at every corner, no electrical miss        not met: setu
                                                                    (+0.096 ns at fast); sign-off's electrical check
                                                                    passes, the flow's 2% margin leaves one slew miss
 fewer hold buffers and standard cells than r19                     met: 1,182 and 53,392 against 3,406 and 61,827
-ECO rounds close 9.346 ns within 3% of the trial base              not yet judged (e05 running)
+ECO rounds close 9.346 ns within 3% of the trial base              met: +0.021 ns, 165 cells changed (0.31%)
 sign-off's slack, electrical, clocks and power on both databases   base: slack fails, electrical, clocks and power pass,
-with clock_power_mw under 61.16 mW                                 clock_power_mw 20.93; revision: not yet run
-equivalence on the trial base, frozen on the ECO trial             equivalence passes; frozen: not yet run
-scan shift through every chain on both                             base passes; revision: not yet run
+with clock_power_mw under 61.16 mW                                 clock_power_mw 20.93; revision: all four pass,
+                                                                   clock_power_mw 21.75
+equivalence on the trial base, frozen on the ECO trial             equivalence passes; frozen passes
+scan shift through every chain on both                             passes on both
 =================================================================  =====================================================
 
 The routed repair's two new stops, each seen to fail once
@@ -309,8 +356,10 @@ What is left
   since release 1.1 is built by it.
 * By the plan's rule the 14 north-to-west misses laid at the roots allow one more routed trial,
   with the north line's rising stage kept out of the context table's part of the strip or the
-  trunk nets routed ahead of the signal nets. It was not run in this session; the worst misses,
-  within the west region, would remain.
+  trunk nets routed ahead of the signal nets. It was not run: a trial takes about five hours from
+  placement to sign-off, and the worst misses, within the west region, are not the roots'. Since
+  the ECO rounds closed 9.346 ns on the same database with 165 changes, the closing stage's repair
+  (above) is the first thing such a trial would need mended; it is shared with the first tree.
 * The trunk nets broken in the routed repair (north rising stage at 23.5 fF on its extraction)
   made the repair stage's check read an early north root; the closing rounds' fix routes the trunk
   again, which moved the north root back to 1.109 ns. The routed repair needs the same guard, and

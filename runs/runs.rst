@@ -295,6 +295,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 53,392
      - 1,100,943
      - registers within 0.208 ns of their mean at slow (own clock check passes), 1,182 hold buffers, clock power 20.93 mW; setup at 9.709 ns fails at the crossbar's bank 1 gate, so the tree is not taken
+   * - e05
+     - 2
+     - 107 MHz ECO revision of r23, four rounds (two changed anything), 8 threads
+     - +0.021 (at 9.346 ns)
+     - 0.000
+     - +0.101 (fast)
+     - 0
+     - 0 router violations
+     - 53,420
+     - 1,101,793
+     - sign-off's slack, electrical, clocks, power and frozen checks pass; 165 cells changed (0.31%); own clock check 0.208 ns passes
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
