@@ -202,8 +202,8 @@ that it was not run.
        (``make eco-check``), and a register more than 0.27 ns from the mean at slow, typical or
        fast stops the flow there.
      - the stop seen to fail on r21's routed database (0.297 ns at slow) and pass on r22's; r23's
-       check passed (0.198 / 0.148 / 0.110 ns), but on an extraction where the north trunk line's
-       rising stage was not whole (23.5 fF for 896 um), so r23 does not cover this row; the own
+       check passed (0.198 / 0.148 / 0.110 ns), but on an extraction where four trunk nets were not
+       whole (0 to 23.5 fF against 53 to 141 fF routed), so r23 does not cover this row; the own
        clock check on r23's final database passes (0.208 / 0.150 / 0.110 ns)
    * - D18
      - Clock slew has no margin after the trim. The trim accepted a root input up to 150 ps at slow

@@ -1093,11 +1093,12 @@ repair, and the repair then counted only 5 to 14 of the 65 to 100 failing endpoi
 because the nets it had just changed are timed with wire load models in its view; the ECO rounds
 repair first.
 
-Two faults of the flow showed there. The routed repair left part of the north line's rising stage
-unrouted without an error (23.5 fF on its extraction against 140.8 fF routed), so its check read
-the north root 0.17 ns early; and the closing rounds' router then stopped on four trunk nets
-(DRT-0206). A closing or ECO round that stops so now routes the trunk nets again whole, which
-brought the north root back to 1.109 ns. The routed repair has no such guard yet.
+Two faults of the flow showed there. The routed repair left four trunk nets with most of their
+wire missing without an error (0 to 23.5 fF on its extraction against 53 to 141 fF routed), so its
+check read the roots 0.04 to 0.18 ns early; and the closing rounds' router then stopped on the same
+four nets (DRT-0206). A closing or ECO round that stops so now routes the trunk nets again whole,
+which brought the roots back to 0.987, 0.979 and 1.109 ns at slow. The routed repair has no such
+guard yet.
 
 Timing budget
 =============

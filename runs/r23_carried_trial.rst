@@ -55,14 +55,16 @@ Three things happened on the way and are recorded here:
   the same way. Since commit 635118a a round that stops so destroys the trunk nets' wires and
   routes again, and its summary says so. This happened in closing rounds 1 and 3; round 2 routed
   without it.
-* The cause is earlier, in the routed repair. On the repair stage's own extraction the north
-  line's rising stage (clock_trunk_north_net_2, 896 um routed) carries 23.5 fF, against 140.8 fF
-  on the routed database and 140.6 fF after the closing stage (``make trunk-report`` on eco.odb,
-  route.odb and final.odb), so part of that net's wire was missing after the repair stage's
-  routes, although its router reported no violation and no connectivity error. The north root
-  read 0.929 ns there, 0.17 ns earlier than before or after, so the repair stage's check below was
-  made on a trunk that was not whole. Which of the stage's three detailed routes (the repair's and
-  two antenna rounds) left it so was not found.
+* The cause is earlier, in the routed repair. On the repair stage's own extraction the same four
+  trunk nets carry almost no wire: 0.0 fF on clock_trunk_west_net_3, clock_trunk_south_net_2 and
+  clock_trunk_south_net_3, and 23.5 fF on clock_trunk_north_net_2 (896 um routed), against 53.3,
+  59.8, 60.0 and 140.8 fF on the routed database and 53.0, 59.8, 60.1 and 140.6 fF after the
+  closing stage (``make trunk-report`` on route.odb, eco.odb and final.odb). So their wires were
+  not whole after the repair stage's routes, although its router reported no violation and no
+  connectivity error. The roots read 0.948, 0.880 and 0.929 ns there, 0.04 to 0.18 ns earlier than
+  before or after, so the repair stage's check below was made on a trunk that was not whole.
+  Which of the stage's three detailed routes (the repair's and two antenna rounds) left it so was
+  not found.
 
 Against r22
 -----------
@@ -102,8 +104,9 @@ plan, upsizing only, cannot reach them; they are listed in the stage's clock sle
 The stage's check (``reports/eco_check.rpt``, on the stage's own extraction) passed: roots
 0.948, 0.880 and 0.929 ns at slow (0.068 ns apart), registers within 0.198, 0.148 and 0.110 ns of
 the mean at slow, typical and fast, worst setup at slow -0.137 ns between regions and -0.442 ns
-within one, worst hold at fast +0.039 ns between regions and +0.101 ns within one. The north
-root's figure is the one made on the incomplete trunk net described above.
+within one, worst hold at fast +0.039 ns between regions and +0.101 ns within one. These root
+figures, and the register figures that rest on them, were made on the incomplete trunk nets
+described above.
 
 Closing stage
 -------------
@@ -119,9 +122,10 @@ and 4, and routed the trunk again in rounds 1 and 3. The closing report (``repor
 
 Every failing endpoint at 9.709 ns is the crossbar's bank 1 clock gate (the gate and its four
 copies) or one of its data registers. The worst path (sign-off's, -0.6351 ns) starts at a context
-table register, runs through the scheduler (about 9.4 ns of data path at slow, with one
-sg13g2_buf_1 driving 164 fF at 1.03 ns of slew) and ends at a gate copy's GATE pin, whose CLK sees
-the clock at 1.65 ns against 2.38 ns at the launching register, both in the west region. The
+table register, runs through the scheduler (about 9.3 ns of data path at slow) and ends at a gate
+copy's GATE pin, whose CLK sees the clock at 1.66 ns against 2.39 ns at the launching register,
+both in the west region. On the second round's database the same path still carried an
+sg13g2_buf_1 (fanout24547) driving 164 fF at 1.03 ns of slew. The
 rounds' timing repair counted 5 and 14 violating endpoints where the rounds' own timing reports
 counted 100 and 95 in func mode at slow, and in round 1 it started from a worst slack of -0.006 ns
 against its 0.1 ns margin where the round's report read -0.511 ns. Each round first resizes the
@@ -131,7 +135,7 @@ these paths), and OpenROAD then warns that it has no
 estimated parasitics and uses wire load models (EST-0027). The likely cause, read from the logs
 and not tested, is that the nets whose drivers a round changes lose their extracted parasitics in
 the repair's view and are timed with wire load models, so the repair sees them nearly free of
-wire. The closing stage sized the path's sg13g2_buf_1 up in round 3 only.
+wire. The closing stage sized that sg13g2_buf_1 up only in round 3.
 
 Failing paths between regions
 -----------------------------
@@ -144,8 +148,8 @@ than the difference; at slow the roots are west 0.987, south 0.979 and north 1.1
 ===========  ============================  ===========================  ====================
 period       between regions, listed       laid at the roots            within one region
 ===========  ============================  ===========================  ====================
-9.709 ns     20 (all north to west),       14 (-0.115 to -0.019 ns,     20 listed (west to
-             -0.205 to -0.019 ns           north root 0.122 ns late)    west), to -0.635 ns
+9.709 ns     20 (all north to west),       14 (-0.115 to -0.019 ns,     20 listed, to
+             -0.205 to -0.019 ns           north root 0.122 ns late)    -0.635 ns
 9.346 ns     21, -0.568 ns the worst       none                         20 listed
 ===========  ============================  ===========================  ====================
 
@@ -190,7 +194,7 @@ sign-off power, clock_power_mw                          247.59, 61.16           
 
 Roots after routing and the trim: 0.977 / 0.949 / 1.102 ns at slow after detailed routing, 0.991 /
 0.968 / 1.102 after the trim as timed in the repair stage on the routed extraction, 0.948 / 0.880 /
-0.929 on the repair stage's own extraction (with the north rising stage incomplete), and 0.987 /
+0.929 on the repair stage's own extraction (with four trunk nets incomplete), and 0.987 /
 0.979 / 1.109 on the final database, after the trunk was routed again twice in the closing stage.
 
 Register arrivals by region (ns, min / mean / max, root input arrival last):
@@ -289,6 +293,17 @@ revision has 53,420 standard cells and 1,207 hold buffers. Setup endpoints at 9.
 round's extraction: none below 0, 6 under 0.1 ns, 3 from 0.1 to 0.2 ns, 56 from 0.2 to 0.35 ns,
 worst +0.021 ns (``make endpoint-slack``); ``make region-paths`` finds no failing path.
 
+=====================================================  =========================  =========================
+figure                                                 e04 (release 1.1)          e05
+=====================================================  =========================  =========================
+change limit, rounds' count after the last round       689 of 1,854               167 of 1,601
+cells changed, sign-off's count                        683 (1.10%)                165 (0.31%)
+setup at 9.346 ns, slow (sign-off)                     +0.115                     +0.021
+hold at fast (sign-off)                                +0.100                     +0.101
+power, clock_power_mw (sign-off)                       257.53, 63.54              213.93, 21.75
+own clock check, slow                                  0.340 ns, fails            0.208 ns, passes
+=====================================================  =========================  =========================
+
 That the rounds closed in one step what the base's closing stage could not is further evidence for
 the cause given above: round 1 of the revision repairs timing before it resizes anything, and its
 repair counted all 90 failing endpoints.
@@ -349,7 +364,7 @@ What is left
 
 * Setup at 9.709 ns: the crossbar's bank 1 gate and data registers, fed from the context table
   through the scheduler, fail by up to 0.635 ns within the west region. The gate copies' clock
-  arrives about 0.7 ns before their launching register's (1.65 against 2.38 ns at slow on the
+  arrives about 0.7 ns before their launching register's (1.66 against 2.39 ns at slow on the
   worst path), where the review of the plan took about 0.45 ns; and the rounds' repair saw only a few of the failing endpoints,
   likely because nets whose drivers the round had just resized are timed with wire load models in
   its view (above). That applies to the first tree's closing stage too, and was not changed here,
@@ -360,8 +375,8 @@ What is left
   placement to sign-off, and the worst misses, within the west region, are not the roots'. Since
   the ECO rounds closed 9.346 ns on the same database with 165 changes, the closing stage's repair
   (above) is the first thing such a trial would need mended; it is shared with the first tree.
-* The trunk nets broken in the routed repair (north rising stage at 23.5 fF on its extraction)
-  made the repair stage's check read an early north root; the closing rounds' fix routes the trunk
+* The trunk nets broken in the routed repair (four nets at 0 to 23.5 fF on its extraction) made
+  the repair stage's check read early roots; the closing rounds' fix routes the trunk
   again, which moved the north root back to 1.109 ns. The routed repair needs the same guard, and
   its check is not to be trusted on r23 until then.
 * Clock tree pins over 150 ps at slow remain at the macro branch's column buffers (278 ps), eight
