@@ -1089,9 +1089,8 @@ in the clock network (sign-off), but setup at 9.709 ns fails by 0.635 ns at the 
 clock gate and its data registers, so the tree is not taken. Its ECO revision (e05) closed
 9.346 ns in two rounds with 165 cells changed, and passes sign-off's slack, electrical, clocks,
 power and frozen checks. The closing stage resizes slow stages and drivers before its timing
-repair, and the repair then counted only 5 to 14 of the 65 to 100 failing endpoints, likely
-because the nets it had just changed are timed with wire load models in its view; the ECO rounds
-repair first.
+repair, and the repair then counted only 5 to 14 of the 65 to 100 failing endpoints, for a cause
+not yet found (resized nets keep their extracted parasitics); the ECO rounds repair first.
 
 Two faults of the flow showed there. The routed repair left four trunk nets with most of their
 wire missing without an error (0 to 23.5 fF on its extraction against 53 to 141 fF routed), so its

@@ -131,11 +131,12 @@ counted 100 and 95 in func mode at slow, and in round 1 it started from a worst 
 against its 0.1 ns margin where the round's report read -0.511 ns. Each round first resizes the
 slow stages on failing paths and repairs and relieves drivers over their limits (in round 1, 33
 slow stages and 21 drivers resized and 18 buffers put in, among them the crossbar's buffers on
-these paths), and OpenROAD then warns that it has no
-estimated parasitics and uses wire load models (EST-0027). The likely cause, read from the logs
-and not tested, is that the nets whose drivers a round changes lose their extracted parasitics in
-the repair's view and are timed with wire load models, so the repair sees them nearly free of
-wire. The closing stage sized that sg13g2_buf_1 up only in round 3.
+these paths), and OpenROAD then warns that it has no estimated parasitics and uses wire load
+models (EST-0027). That the resized nets lose their extracted parasitics was tested on the second
+round's database and is not so: resizing fanout24547 from sg13g2_buf_1 to sg13g2_buf_2 with
+``replace_cell`` kept its net at 163.9 fF at slow and moved the gate copy's slack from -0.681 to
+-0.223 ns, so one size step on that driver alone mends most of the miss. Why the repair counted
+so few endpoints was not found. The closing stage sized that sg13g2_buf_1 up only in round 3.
 
 Failing paths between regions
 -----------------------------
@@ -304,9 +305,8 @@ power, clock_power_mw (sign-off)                       257.53, 63.54            
 own clock check, slow                                  0.340 ns, fails            0.208 ns, passes
 =====================================================  =========================  =========================
 
-That the rounds closed in one step what the base's closing stage could not is further evidence for
-the cause given above: round 1 of the revision repairs timing before it resizes anything, and its
-repair counted all 90 failing endpoints.
+The rounds closed in one step what the base's closing stage could not: round 1 of the revision
+repairs timing before it resizes anything, and its repair counted all 90 failing endpoints.
 
 Each in a folder of its own, from the checkout at 635118a::
 
@@ -366,9 +366,8 @@ What is left
   through the scheduler, fail by up to 0.635 ns within the west region. The gate copies' clock
   arrives about 0.7 ns before their launching register's (1.66 against 2.39 ns at slow on the
   worst path), where the review of the plan took about 0.45 ns; and the rounds' repair saw only a few of the failing endpoints,
-  likely because nets whose drivers the round had just resized are timed with wire load models in
-  its view (above). That applies to the first tree's closing stage too, and was not changed here,
-  since release 1.1 is built by it.
+  for a cause not found (above). The closing stage is shared with the first tree and was not
+  changed here, since release 1.1 is built by it.
 * By the plan's rule the 14 north-to-west misses laid at the roots allow one more routed trial,
   with the north line's rising stage kept out of the context table's part of the strip or the
   trunk nets routed ahead of the signal nets. It was not run: a trial takes about five hours from

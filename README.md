@@ -37,8 +37,8 @@ and 20.93 mW in the clock network against r19's 3,406, 61,827 and 61.16 mW, but 
 9.709 ns fails by 0.635 ns at the crossbar's bank 1 clock gate, so the tree is not taken: the first
 tree stays, `make signoff` builds release 1.1's design, and no release 1.2 was made. Its ECO
 revision e05 closed 9.346 ns with 165 cells changed and passes sign-off's timing, electrical,
-clocks, power and frozen checks, which points at the closing stage's repair rather than the tree
-(record r23). The base's size (61,827
+clocks, power and frozen checks, which points at the closing stage's repair, whose blind spot on
+these paths is not yet explained (record r23). The base's size (61,827
 cells against about 31,000) and the ECO margin of 0.4 ns are also open. Each open item stands in
 `signoff/pending` with its figure and run.
 
