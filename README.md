@@ -17,7 +17,9 @@ commits after 8cd7aa3 hold run records and documents, the second clock tree behi
 report scripts. For the first tree they change the stage scripts' text but not what they build:
 built again from r19's placement through the closing stage at 8 threads, every stage report and
 every extraction equals r19's, and the routed repair, built again since its last change, gives
-r19's report but for the stage time. Fill, GDS and sign-off were not run again.
+r19's report but for the stage time. The closing and ECO rounds' script changed later only in a
+step for nets with a non-default rule, which the first tree has none of; those stages, fill, GDS
+and sign-off were not run again.
 
 Both revisions are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
 with 29 checks passed, and 30 under the release bars (record 20 of 20). The ECO revision,
