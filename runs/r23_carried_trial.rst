@@ -135,8 +135,12 @@ these paths), and OpenROAD then warns that it has no estimated parasitics and us
 models (EST-0027). That the resized nets lose their extracted parasitics was tested on the second
 round's database and is not so: resizing fanout24547 from sg13g2_buf_1 to sg13g2_buf_2 with
 ``replace_cell`` kept its net at 163.9 fF at slow and moved the gate copy's slack from -0.681 to
--0.223 ns, so one size step on that driver alone mends most of the miss. Why the repair counted
-so few endpoints was not found. The closing stage sized that sg13g2_buf_1 up only in round 3.
+-0.223 ns, so one size step on that driver alone mends most of the miss. Run alone on the same database
+and extraction, after ``global_route -start_incremental`` as in a round, ``repair_timing -setup
+-setup_margin 0.1`` counted 105 violating endpoints and reached +0.181 ns in its own view, before
+routing (without the incremental global route the same call stopped with a segmentation fault).
+So the repair reaches these paths, and it is what a round does before it (electrical repair,
+driver relief, slow-stage sizing) that leaves it seeing 5 to 14; how was not found. The closing stage sized that sg13g2_buf_1 up only in round 3.
 
 Failing paths between regions
 -----------------------------
