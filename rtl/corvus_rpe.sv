@@ -366,6 +366,7 @@ module corvus_rpe
     .flush_valid     (bank_flush_valid),
     .flush_data      (bank_flush_data),
     .flush_last      (bank_flush_last),
+    .flush_reserve   (flush_reserve),
     .flush_start     (flush_start),
     .flush_stripe_id (flush_stripe_id),
     .flush_done      (flush_done),

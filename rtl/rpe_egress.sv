@@ -9,6 +9,7 @@ module rpe_egress
   input  logic [NUM_BANKS-1:0]                 flush_valid,
   input  logic [NUM_BANKS-1:0][DATA_WIDTH-1:0] flush_data,
   input  logic [NUM_BANKS-1:0]                 flush_last,
+  input  logic [NUM_BANKS-1:0]                 flush_reserve,
   input  logic                                 flush_start,
   input  logic [15:0]                          flush_stripe_id,
   output logic                                 flush_done,
@@ -120,25 +121,29 @@ module rpe_egress
   end
 
   // CREDIT TO THE SEQUENCER
-  // Every cycle of the last five with credit given counts as a read still in flight, because the
-  // egress cannot see which reads the sequencer issued.
-  logic [READ_LAG-2:0] credit_history;
+  // Reads of the last four cycles are counted from the sequencer's registered reservation and its
+  // delayed copies, so a credit that found no slot to flush takes no place. The current cycle's
+  // credit counts as a read, because its reservation is not registered yet.
+  logic                read_issued;
+  logic [READ_LAG-3:0] read_history;
   logic [3:0]          reserved_next;
 
+  assign read_issued = |flush_reserve;
+
   always_comb begin
-    reserved_next = 4'(fifo_count_next) + 4'(tvalid_next) + 4'(egr_space_ok);
-    for (int i = 0; i < READ_LAG - 1; i++) begin
-      reserved_next = reserved_next + 4'(credit_history[i]);
+    reserved_next = 4'(fifo_count_next) + 4'(tvalid_next) + 4'(egr_space_ok) + 4'(read_issued);
+    for (int i = 0; i < READ_LAG - 2; i++) begin
+      reserved_next = reserved_next + 4'(read_history[i]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit_history <= '0;
-      egr_space_ok   <= 1'b0;
+      read_history <= '0;
+      egr_space_ok <= 1'b0;
     end else begin
-      credit_history <= {credit_history[READ_LAG-3:0], egr_space_ok};
-      egr_space_ok   <= (reserved_next <= 4'(FIFO_DEPTH));
+      read_history <= {read_history[READ_LAG-4:0], read_issued};
+      egr_space_ok <= (reserved_next <= 4'(FIFO_DEPTH));
     end
   end
 

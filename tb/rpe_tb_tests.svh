@@ -1421,5 +1421,28 @@
     core_cycles(600);
     egress_ready_percent = 100;
     settle_and_check();
+
+    // a one-cycle stall in the last beats of a flush that the next flush follows at once
+    for (int lag = 1; lag <= 4; lag++)
+      for (int stall = 251; stall <= 254; stall++) begin
+        int waited;
+        open_stripe(4, 32'h2);
+        open_stripe(12, 32'h4);
+        queue_page(0, 4, 1, 1);
+        queue_page(0, 12, 2, 1, lag);
+        waited = 0;
+        while (!(egress_active && egress_slot == 4 && egress_index >= stall)) begin
+          core_cycles(1);
+          if (++waited > 2000)
+            fail("case not reached: the first flush did not reach its last beats");
+        end
+        egress_ready_percent = 0;
+        core_cycles(1);
+        egress_ready_percent = 100;
+        wait_flushes(2);
+        free_done(4);
+        free_done(12);
+      end
+    settle_and_check();
     axi_ready_delay = 0;
   endtask
