@@ -169,8 +169,8 @@ The units that feed the ingress ports must keep two rules.
 * The OPEN rule. No page of a stripe starts before firmware has received the write response of the
   OPEN command for its slot.
 
-A page that breaks either rule is refused and counted, so the stripe cannot complete and must be
-aborted.
+A page that breaks either rule is refused and counted. The stripe completes only if that die's page
+is sent again within the rules, and otherwise must be aborted.
 
 Port budgets
 ============

@@ -278,7 +278,8 @@ Egress stream
 * A flush is 256 beats in offset order. Beat ``o`` is the XOR of the member pages' beats at offset
   ``o``. egr_tuser carries the stripe ID on each beat, and egr_tlast marks the 256th.
 * Flushes do not interleave. Of the slots waiting in FLUSH when a flush starts, the lowest slot
-  number goes first. This order is fixed, while the timing of the beats is free.
+  number goes first. This order is fixed. When a flush begins is free, and within a flush the rate
+  below holds.
 * Egress sends one beat per cycle while egr_tready is high.
 * A core reset lowers egr_tvalid even when a beat is offered, and the flush in progress is lost.
 
@@ -290,6 +291,9 @@ AXI4-Lite slave
 ===============
 
 * One access is in progress at a time. A write that waits goes before a read that waits.
+* A write waits while cfg_awvalid and cfg_wvalid are both high and cfg_bvalid is low.
+* An access is in progress from its acceptance to the end of the clk_cfg cycle after its response
+  rises, whether or not the response has been taken.
 * The core notice rises three clk_core cycles before a core reset reaches the core logic, and
   falls once the core logic is out of reset (see Resets).
 * cfg_awready and cfg_wready rise together for one cycle once cfg_awvalid and cfg_wvalid are both
@@ -439,6 +443,7 @@ IRQ_STATUS bit 17, and changes nothing else.
      - refused
 
 An accepted OPEN clears the slot's received mask, its abort flag and its first-member-started flag.
+A slot that returns to FREE keeps its fields and flags until the next OPEN.
 A slot is drained when no beat of it that can still reach the scheduler is in an input register,
 a queue, an op register or a bank pipeline. Beats that a port is discarding do not count. The specification's section Slot lifecycle gives the other events of a slot.
 
@@ -448,7 +453,8 @@ Interrupt
 cfg_irq is high while a bit is set in both IRQ_STATUS and IRQ_ENABLE, and follows a change of
 either within two clk_cfg cycles. It is registered on clk_cfg.
 
-* Bit s (0 to 15) is set when slot s reaches DONE, at the handshake of its last egress beat.
+* Bit s (0 to 15) is set when slot s reaches DONE, one edge after the handshake of its last egress
+  beat.
 * Bit 16 is set by each event that sets a PORT_ERROR bit, also when that bit was already set.
 * Bit 17 is set by each refused command.
 
@@ -521,6 +527,9 @@ Malformed pages
 Each form below is counted once in DROP_COUNT_p, sets the PORT_ERROR bits given and IRQ_STATUS
 bit 16, and leaves traffic on the other ports and slots going. Beats of a failed page that were
 queued before the failure are dropped at the queue head, because the slot is then FAILED.
+The slot enters FAILED at E2 of the failing beat, two edges after it is accepted. The PORT_ERROR
+bits, DROP_COUNT_p and IRQ_STATUS bit 16 change two edges after the beat that shows the error is
+accepted, and for a killed page two edges after its slot enters FAILED.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +616,8 @@ A command is judged against the slot's state before the edge at which it execute
 
 * ABORT in the cycle of the completion compare is refused, and the slot goes to FLUSH.
 * OPEN in the cycle in which the slot drains to FREE is refused, because the slot is still FAILED.
-* FREE in the cycle of the last egress beat is refused, because the slot is still in FLUSH.
+* FREE in the cycle of the last egress beat or in the next is refused, because the slot is still
+  in FLUSH.
 * A page whose first beat is accepted one edge before the OPEN of its slot takes effect is
   refused (see Pages).
 * A start check sees the slot as it was at the start of the cycle. A page admitted in the cycle in

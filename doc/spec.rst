@@ -336,6 +336,7 @@ Failure and kill
 * An admitted page that fails a check moves its slot from OPEN to FAILED, whether or not any of
   its beats has been folded yet. The plan failed the slot only when a beat had already folded,
   and that made the outcome depend on how long the page's first beats took to reach the bank.
+  The slot enters FAILED at E2 of the failing beat, two edges after it is accepted.
 * When a slot enters FAILED, for any reason including ABORT, ``rpe_context`` broadcasts
   ``slot_kill``. Each port inside an admitted page of that slot then discards the rest of the
   page through TLAST, whatever state the slot has later. The kill acts in the cycle after the
@@ -418,7 +419,7 @@ Egress
 
 Egress sends one beat per cycle whenever egr_tready is high. TUSER carries the stripe ID and
 TLAST marks offset 255. Once TVALID is high, TDATA, TUSER and TLAST hold until TREADY. The slot
-goes from FLUSH to DONE at the TLAST handshake, and its done interrupt cause is set.
+goes from FLUSH to DONE one edge after the TLAST handshake, and its done interrupt cause is set.
 
 The skid FIFO is sized by the credit loop. ``rpe_egress`` registers ``egr_space_ok``, so that the
 egr_tready pin on the east edge does not have to reach the sequencer in the north-west corner
