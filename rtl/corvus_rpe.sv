@@ -295,6 +295,7 @@ module corvus_rpe
 
   // CONTEXT TABLE AND FLUSH SEQUENCER
   logic                                   egr_space_ok;
+  logic                                   flush_issued;
   logic                                   flush_start;
   logic [15:0]                            flush_stripe_id;
   logic                                   flush_done;
@@ -338,6 +339,7 @@ module corvus_rpe
     .flush_word         (flush_word),
     .flush_last         (flush_read_last),
     .egr_space_ok       (egr_space_ok),
+    .flush_issued       (flush_issued),
     .flush_start        (flush_start),
     .flush_stripe_id    (flush_stripe_id),
     .flush_done         (flush_done),
@@ -366,7 +368,7 @@ module corvus_rpe
     .flush_valid     (bank_flush_valid),
     .flush_data      (bank_flush_data),
     .flush_last      (bank_flush_last),
-    .flush_reserve   (flush_reserve),
+    .flush_issued    (flush_issued),
     .flush_start     (flush_start),
     .flush_stripe_id (flush_stripe_id),
     .flush_done      (flush_done),

@@ -35,6 +35,7 @@ module rpe_context
   output logic [WORD_WIDTH-1:0]                flush_word,
   output logic                                 flush_last,
   input  logic                                 egr_space_ok,
+  output logic                                 flush_issued,
   output logic                                 flush_start,
   output logic [15:0]                          flush_stripe_id,
   input  logic                                 flush_done,
@@ -374,12 +375,14 @@ module rpe_context
       flush_reserve   <= '0;
       flush_word      <= '0;
       flush_last      <= 1'b0;
+      flush_issued    <= 1'b0;
       flush_start     <= 1'b0;
       flush_stripe_id <= '0;
     end else begin
       flush_reserve   <= issue_bank;
       flush_word      <= {issue_slot, seq_offset[7:2]};
       flush_last      <= issue_last;
+      flush_issued    <= issue;
       flush_start     <= issue & ~seq_active;
       flush_stripe_id <= pick_id;
       if (issue) begin

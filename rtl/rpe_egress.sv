@@ -9,7 +9,7 @@ module rpe_egress
   input  logic [NUM_BANKS-1:0]                 flush_valid,
   input  logic [NUM_BANKS-1:0][DATA_WIDTH-1:0] flush_data,
   input  logic [NUM_BANKS-1:0]                 flush_last,
-  input  logic [NUM_BANKS-1:0]                 flush_reserve,
+  input  logic                                 flush_issued,
   input  logic                                 flush_start,
   input  logic [15:0]                          flush_stripe_id,
   output logic                                 flush_done,
@@ -121,17 +121,14 @@ module rpe_egress
   end
 
   // CREDIT TO THE SEQUENCER
-  // Reads of the last four cycles are counted from the sequencer's registered reservation and its
-  // delayed copies, so a credit that found no slot to flush takes no place. The current cycle's
-  // credit counts as a read, because its reservation is not registered yet.
-  logic                read_issued;
+  // Reads of the last four cycles are counted from the sequencer's registered record of each read
+  // it issued and its delayed copies, so a credit that found no slot to flush takes no place. The
+  // current cycle's credit counts as a read, because its read is not registered yet.
   logic [READ_LAG-3:0] read_history;
   logic [3:0]          reserved_next;
 
-  assign read_issued = |flush_reserve;
-
   always_comb begin
-    reserved_next = 4'(fifo_count_next) + 4'(tvalid_next) + 4'(egr_space_ok) + 4'(read_issued);
+    reserved_next = 4'(fifo_count_next) + 4'(tvalid_next) + 4'(egr_space_ok) + 4'(flush_issued);
     for (int i = 0; i < READ_LAG - 2; i++) begin
       reserved_next = reserved_next + 4'(read_history[i]);
     end
@@ -142,7 +139,7 @@ module rpe_egress
       read_history <= '0;
       egr_space_ok <= 1'b0;
     end else begin
-      read_history <= {read_history[READ_LAG-4:0], read_issued};
+      read_history <= {read_history[READ_LAG-4:0], flush_issued};
       egr_space_ok <= (reserved_next <= 4'(FIFO_DEPTH));
     end
   end
