@@ -435,11 +435,13 @@ counting only the reads between the reservation and the output register.
 At each edge egress counts the places that will be taken after it: the FIFO entries and the
 output register as they will stand, the credit of the cycle ending, and the reads issued in the
 four cycles before. egr_space_ok is registered high when at most six places are taken. The reads
-are counted from the sequencer's registered reservation (``flush_reserve``, OR-ed) and three
-delayed copies of it, so a credit given in a cycle with no slot to flush takes no place. The
-credit of the cycle ending counts as a read, because its reservation is not registered yet. The
-reservation flops sit in the context table in the north-west corner, so the reservation crosses
-the die to the egress on the east edge in a cycle of its own, as egr_space_ok does the other way.
+are counted from ``flush_issued``, which the sequencer registers beside the reservation for each
+read it issues, and three delayed copies of it, so a credit given in a cycle with no slot to flush
+takes no place. The credit of the cycle ending counts as a read, because its read is not
+registered yet. ``flush_issued`` sits in the context table in the north-west corner and has the
+egress on the east edge as its only load, so it crosses the die in a cycle of its own, as
+egr_space_ok does the other way. The reservation itself stays on the scheduler and crossbar in
+the west strip.
 
 Throughput
 ==========
