@@ -306,6 +306,39 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 53,420
      - 1,101,793
      - sign-off's slack, electrical, clocks, power and frozen checks pass; 165 cells changed (0.31%); own clock check 0.208 ns passes
+   * - r24
+     - 2
+     - global route (balance), credit change 41d70d9, 8 threads, stopped; slack of the tree stage
+     - -0.218
+     - -4.581
+     - +0.028 (fast)
+     - 0
+     - not run
+     - 54,373
+     - 1,188,728
+     - registers up to 3.639 ns from their mean at global route, since the egress FIFO's gates lay 1.5 mm from their registers
+   * - r25
+     - 2
+     - global route (balance), flush_issued for the egress (10d2315), 8 threads; slack of the tree stage
+     - +0.053
+     - 0.000
+     - +0.027 (fast)
+     - 0
+     - not run
+     - 53,773
+     - 1,181,699
+     - 1.814 ns from the mean at global route, gates still 1.1 mm from their registers
+   * - r26
+     - 2
+     - global route (balance), r25 with far gates moved to their registers (de68e6d), 8 threads; slack of the tree stage
+     - -0.039
+     - -0.039
+     - +0.025 (fast)
+     - 0
+     - not run
+     - 53,637
+     - 1,179,204
+     - 0.349 ns before balance and 0.219 ns planned, 2,197 balance buffers; the rule is taken
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
