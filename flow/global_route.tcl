@@ -37,12 +37,15 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # ROUTING LAYERS
 # Metal2 and Metal3 get the largest reductions because crowding them slows detailed routing most.
 # Clock nets stay on Metal4 and Metal5, where the tree was timed. On the signal layers the global
-# routes of the r04 tree read up to 2.6 ns of spread against 1.4 ns estimated.
+# routes of the r04 tree read up to 2.6 ns of spread against 1.4 ns estimated. Metal4 is the clock
+# nets' only vertical layer and keeps its full capacity, because the egress FIFO's gated trees
+# climb the narrow east strip from the lower channel and overflowed it at a reduction of 0.15.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
 
 # GLOBAL ROUTE
 # Any overflow stops the flow before detailed routing. The congested database is kept beside
