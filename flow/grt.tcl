@@ -25,7 +25,11 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -allow_congestion
+
+# The incremental route redoes only the changed nets and can leave overflow that the congestion
+# iterations of a whole route clear, so the design is routed again before the stage may pass.
+route_globally $congestion
 estimate_parasitics -global_routing
 
 # ANTENNAS
