@@ -472,8 +472,10 @@ The testbench's workload run prints two figures.
 * ``egress_rate``: the lowest, over the run's flushes, of beats sent per cycle with egr_tready
   high, from a flush's first beat to its TLAST. The requirement is 1.0.
 
-The bench measured these figures on the RTL. The runs on the synthesized and the final netlists
-have not been made yet.
+The bench measured the figures below on the RTL. Sign-off's gate-level workload runs gave
+fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of
+release 1.1's base (r19), and the same on the final netlist of its ECO revision (e04), as the
+project's own netlist figures check reads them.
 
 .. list-table::
    :header-rows: 1
