@@ -11,17 +11,22 @@ block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a tim
 
 Release 1.1 is commit 8cd7aa3, built by one `make signoff THREADS=8` from a clean checkout into an
 empty build folder (run r19 for the base, e04 for the ECO revision), followed by the two halves of
-`make release`, each once its revision's recorded run had ended. No step was done by hand. The
-commits after 8cd7aa3 hold run records and documents, the second clock tree behind
-`CLOCK_TREE=second`, the routed repair's check and the rounds' trunk reroute for that tree, and
-report scripts. For the first tree they change the stage scripts' text but not what they build:
-built again from r19's placement through the closing stage at 8 threads, every stage report and
-every extraction equals r19's, and the routed repair, built again since its last change, gives
-r19's report but for the stage time. The closing and ECO rounds' script changed later only in a
-step for nets with a non-default rule, which the first tree has none of; those stages, fill, GDS
-and sign-off were not run again.
+`make release`, each once its revision's recorded run had ended. No step was done by hand.
 
-Both revisions are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
+Since release 1.1 the RTL has changed. The egress credit counts the reads that the sequencer
+issued instead of the credits it gave (commits 41d70d9 and 10d2315, specification section
+Egress), which mends a cycle with egr_tready high and no beat in a flush that follows another
+after a single stall. The figures and sign-off verdicts in this file are release 1.1's and do not
+describe the present RTL, which is not signed off until its own build passes. That build needed
+three flow changes, found in runs r24 to r26 and in the build itself (r27): the tree stage moves a clock gate
+that lies more than 800 um from its registers beside them (de68e6d), and global route keeps
+Metal4's full capacity (20c4694) and routes the design again whole after its repairs (6e508ca).
+The other commits since 8cd7aa3 hold run records and documents, the second clock tree behind
+`CLOCK_TREE=second`, the routed repair's check and the rounds' trunk reroute for that tree, and
+report scripts. The credit change was taken by building the base again from the RTL, so no
+functional ECO or metal-change script was written for it.
+
+Both revisions of release 1.1 are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
 with 29 checks passed, and 30 under the release bars (record 20 of 20). The ECO revision,
 `corvus_rpe_eco` at 107 MHz, reads SIGNOFF PASS with 30 checks passed, and 31 under the release
 bars (record 22 of 22). Every own check passes on both but one: the register clock arrivals lie
@@ -36,8 +41,8 @@ trim may mend. Under the plan's later rule, which judges the registers instead o
 was carried on as r23 through the closing stage, GDS and the ECO rounds (e05). r23 meets the
 arrival limit (0.208 ns at slow, own clock check passing), with 1,182 hold buffers, 53,392 cells
 and 20.93 mW in the clock network against r19's 3,406, 61,827 and 61.16 mW, but its setup at
-9.709 ns fails by 0.635 ns at the crossbar's bank 1 clock gate, so the tree is not taken: the first
-tree stays, `make signoff` builds release 1.1's design, and no release 1.2 was made. Its ECO
+9.709 ns fails by 0.635 ns at the crossbar's bank 1 clock gate, so the tree is not taken and the
+first tree stays. Its ECO
 revision e05 closed 9.346 ns with 165 cells changed and passes sign-off's timing, electrical,
 clocks, power and frozen checks, which points at the closing stage's repair, whose blind spot on
 these paths is not yet explained (record r23). The base's size (61,827
