@@ -1693,11 +1693,11 @@ Writing the models settled these points, which the sections above state.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 8978976, the last change to ``rtl/``, which registered the bank
-reports at the context table and took the port inputs off the clock-gate enables (r04 reports).
-The routed runs r05 to r07, the bench at 30 of 30 and 20 of 20 mutants caught, and coverage at 100%
-of lines and 98.75% of branches were made on it. From here on an RTL change needs a reason from a
-report, a review or a failing test, and its commit gives that reason.
+The RTL is frozen at commit 10d2315, the last change to ``rtl/``, which counts the egress credit
+from the reads that the sequencer issued (section Egress). On it the bench passes 16 of 16 items,
+the mutants are caught 30 of 30 and the control mutants 20 of 20, and coverage is 100% of lines
+and 98.75% of branches. An RTL change needs a reason from a report, a review or a failing test,
+and its commit gives that reason.
 
 ECO revision
 ============
