@@ -10,10 +10,12 @@ come from run r07 of the base revision unless a row says otherwise. Pins, outlin
 scan chains are the same in every routed run since r05, and the clock, IR and power figures are
 from r19, the release build that both revisions of release 1.1 are made from.
 
-The base revision is signed off (SIGNOFF PASS in r19). Its clock arrivals spread 0.340 ns from the
-mean at the slow corner against the specification's 0.3 ns, which the sign-off command does not
-judge and the project's own clock check fails. Its views were written in the release run r19.
-The ECO revision's status is given in the README.
+The base revision of release 1.1 is signed off (SIGNOFF PASS in r19). Its clock arrivals spread
+0.340 ns from the mean at the slow corner against the specification's 0.3 ns, which the sign-off
+command does not judge and the project's own clock check fails. Its views were written in the
+release run r19. The ECO revision's status is given in the README. The RTL has since changed in
+the egress credit count only (specification section Egress), and that RTL is not signed off until
+its own build passes. The ports, registers and port budgets below are unchanged by it.
 
 Outline and pins
 ================
