@@ -755,10 +755,10 @@ is therefore built by region.
 * clk_core enters at the south edge of the west strip and drives three region roots: one at the
   centre of the west strip's registers, and one at the west mouth of each channel. Every register
   and clock gate hangs on the root of its region, so the top of the tree stays in the west strip.
-* Before that, a clock gate placed more than 800 um from the centre of its registers is moved
-  beside the register nearest that centre. The tree builder starts a gate's subtree at that
-  centre, and the gate's weak output would otherwise drive the whole distance. The enable wire
-  takes the distance instead, which the enable's full cycle allows.
+* Before that, a clock gate placed more than 600 um from the centre of its registers' bounding box
+  is moved to that centre. The tree builder puts the first buffer of the gate's subtree there, and
+  the gate's weak output would otherwise drive the whole distance. The enable wire takes the
+  distance instead, which the enable's full cycle allows.
 * Below the region roots the tree builder makes the register trees and the trees behind the clock
   gates, and balances them with delay buffers.
 * Leaf clusters hold at most 8 sinks, which is the Liberty fanout limit and binds the tree as well.

@@ -9,44 +9,36 @@ set core_clock [[$block findBTerm clk_core] getNet]
 take_macro_clock_pins $core_clock
 
 # CLOCK GATES
-# The tree builder puts a gate's first buffer at the centre of its registers, so a gate far from
-# them drives a long wire from its weak output. A gate more than 800 um from that centre is moved
-# beside the register nearest to it, and its enable wire takes the distance instead.
-set gate_limit [expr {round(800 * $dbu)}]
+# The tree builder puts the first buffer of a gate's subtree at the centre of its registers'
+# bounding box, so a gate far from that point drives a long wire from its weak output. A gate more
+# than 600 um from it is moved there, and its enable wire takes the distance instead.
+set gate_limit [expr {round(600 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
   }
-  set output [$inst findITerm GCLK]
-  set registers {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [[$output getNet] getITerms] {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] x y
-      lappend registers [list $x $y]
-      incr sum_x $x
-      incr sum_y $y
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {![llength $registers]} {
+  if {![llength $xs]} {
     continue
   }
-  set centre_x [expr {$sum_x / [llength $registers]}]
-  set centre_y [expr {$sum_y / [llength $registers]}]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   lassign [$inst getLocation] gate_x gate_y
   set distance [expr {abs($gate_x - $centre_x) + abs($gate_y - $centre_y)}]
   if {$distance <= $gate_limit} {
     continue
   }
-  set nearest [lindex [lsort -integer -index 2 [lmap register $registers {
-    lassign $register x y
-    list $x $y [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  }]] 0]
-  $inst setLocation [lindex $nearest 0] [lindex $nearest 1]
-  puts [format "cts: gate %s moved %.0f um, from %.0f um to %.0f um of its registers' centre" \
-    [$inst getName] [expr {(abs($gate_x - [lindex $nearest 0]) + abs($gate_y - [lindex $nearest 1])) / double($dbu)}] \
-    [expr {$distance / double($dbu)}] [expr {[lindex $nearest 2] / double($dbu)}]]
+  $inst setLocation $centre_x $centre_y
+  puts [format "cts: gate %s moved %.0f um to the centre of its registers" [$inst getName] \
+    [expr {$distance / double($dbu)}]]
 }
 
 # REGION ROOTS
