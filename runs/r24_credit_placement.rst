@@ -99,7 +99,10 @@ balance buffers                          2,245     7,223     6,915     2,197
 tree stage setup WNS, placement (ns)     n/a       -0.218    +0.053    -0.039
 ======================================  ========  ========  ========  ========
 
-r26's tree and balance are those of the release build that follows, which was started from a
-clean checkout of de68e6d at 12 threads, so its placement is its own. No rule of this kind moves a
-gate of the earlier RTL's placement, where the farthest lay 674 um away. Not run on r24 to r26:
-detailed routing and everything after it.
+r26's tree and balance are those of the first start of the release build r27 (de68e6d, at 12
+threads), whose placement came out the same. That build showed that the rule was not enough: the
+tree builder puts a gated subtree's first buffer at the centre of its registers' bounding box, not
+beside the register nearest their mean, and from 8bf899c the gate moves to that centre instead
+(record r27). Whether either rule would move a gate of the earlier RTL's placement was checked
+only for the mean: no gate lay more than 674 um from its registers' mean there. Not run on r24 to
+r26: detailed routing and everything after it.
