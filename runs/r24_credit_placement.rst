@@ -103,6 +103,7 @@ r26's tree and balance are those of the first start of the release build r27 (de
 threads), whose placement came out the same. That build showed that the rule was not enough: the
 tree builder puts a gated subtree's first buffer at the centre of its registers' bounding box, not
 beside the register nearest their mean, and from 8bf899c the gate moves to that centre instead
-(record r27). Whether either rule would move a gate of the earlier RTL's placement was checked
-only for the mean: no gate lay more than 674 um from its registers' mean there. Not run on r24 to
-r26: detailed routing and everything after it.
+(record r27). On the earlier RTL's placement (b4df968 at 8 threads) no gate lay more than 674 um
+from its registers' mean, so de68e6d's rule moved none, but one gate lies 645 um from the centre
+of its registers' bounding box (g_bank[2]'s slice 2 result gate, the next 595 um), so 8bf899c's
+rule would move it. Not run on r24 to r26: detailed routing and everything after it.
