@@ -86,3 +86,72 @@ no violation and no antenna::
      clk_core slow     10218    2.565    2.884    3.218    0.652
 
 against 3.325 to 4.487 ns at the third stop.
+
+The routed repair then read the registers at 0.382 ns from their mean and planned 0.218 ns, with
+2,682 balance buffers (r19: 0.416, 0.337 and 3,277), and rerouted 6,726 nets with no router
+violation. The closing stage took three rounds::
+
+   Input of close1, setup slow: WNS -1.617 ns, TNS -48.533 ns, 106 endpoints failing
+   Input of close1, electrical: 57 slew, 39 capacitance, 0 fanout misses
+   Changed by close1: 47 added, 56 resized, 27 moved, 0 removed, 93 rewired
+   Input of close2, setup slow: WNS 0.176 ns, TNS 0.000 ns, 0 endpoints failing
+   Changed by close2: 9 added, 3 resized, 3 moved, 0 removed, 25 rewired
+   Input of close3, setup slow: WNS -0.162 ns, TNS -0.308 ns, 3 endpoints failing
+   Changed by close3: 2 added, 8 resized, 4 moved, 0 removed, 11 rewired
+   Routed close3, setup slow: WNS 0.175 ns, TNS 0.000 ns, 0 endpoints failing
+   Routed close3, hold fast: WNS 0.048 ns, TNS 0.000 ns, 0 endpoints failing
+   Routed close3, electrical: 0 slew, 1 capacitance, 0 fanout misses
+
+All 106 misses at close1's input were egress data paths behind the bank flush valids, whose worst
+net (a nand2 driving 0.524 pF with 2.56 ns of slew) the first round's electrical repair mended.
+The one capacitance miss left is inside the 2% margin (u_egress/place16588, 0.30 against
+0.29 pF less the margin); sign-off's electrical check passed. The final database has 59,843
+standard cells (r19 61,827), 2,815 of them hold buffers (r19 3,406) and 7,010 driving clock nets
+(r19 8,620: 159 gates, 3 region roots, 3 macro branch buffers, 5 delay cells, 3,899 balance
+buffers, 2,941 others).
+
+Setup endpoints at the slow corner, func mode (``make endpoint-slack`` on the final database and
+close3's extraction)::
+
+   slack (ns)       9.709 ns        9.346 ns
+                    r19    r27      r19    r27
+   below 0            0      0       43     30
+   0 to 0.1           0      0       85     62
+   0.1 to 0.2        11      2      122     72
+   0.2 to 0.35       28     20      192    110
+   worst slack   +0.100 +0.175   -0.263 -0.188
+   TNS            0.000  0.000   -4.215 -1.772
+
+Clock tree on close3's extraction (``make clock-leaves``)::
+
+   slow: 10218 clk_core registers, mean 3.120 ns, 22 over 0.25 ns above it, 16 over 0.30 ns
+     north       2011   3.011   3.152   3.597
+     south       2448   2.971   3.112   3.471
+     west        5759   2.991   3.112   3.369
+   register clock          10310 0.221 / 0.179 / 0.150, over 0.150: 59 / 12 / 0
+
+So the registers lie up to 0.477 ns from their mean at slow (r19 0.340 ns), with a mean insertion
+of 3.120 ns against 3.549. The late registers are below two clock gates of bank 0's input stage
+and the egress FIFO's.
+
+Sign-off on the base
+--------------------
+
+``signoff run signoff/corvus_rpe.toml -j 12 --record``, started by the make at 17:17, passed every
+check up to LVS but one::
+
+   PASS  electrical   19 of 19 items passed, 333 s
+   PASS  slack        39 of 39 items passed, 340 s
+   PASS  power        4 of 4 items passed, 703 s
+   FAIL  clocks       14 of 16 items passed, 821 s
+           fail slew/func/typ_1p20V_25C: 179.49 ps (at most 150), u_egress/g_entry[3].entry[123]$_DFF_P_/CLK; 12 of 10310 pins over
+           fail slew/shift/typ_1p20V_25C: 179.49 ps (at most 150), u_egress/g_entry[3].entry[123]$_DFF_P_/CLK; 12 of 10310 pins over
+   PASS  ir           2 of 2 items passed, 903 s
+   PASS  lvs          10 of 10 items passed, 1109 s
+
+The twelve pins are registers of the egress FIFO's entries 2 and 3 in the east strip at y = 1591 to
+1712 um. Their leaf buffers (clkbuf_5_27__f and clkbuf_5_29__f of those entries' trees) stand in
+the lower channel's east end at y = 790 um, up to 0.9 mm away, and one of the two nets also carries
+four antenna diodes. The routed repair gives late clock pins a buffer of their own only where the
+slew is over 135 ps at typical on its own extraction, and the closing rounds' antenna repair and
+reroutes come after it. So the base is not signed off; the miss stands in ``signoff/pending``.
