@@ -152,6 +152,8 @@ check up to LVS but one::
 The twelve pins are registers of the egress FIFO's entries 2 and 3 in the east strip at y = 1591 to
 1712 um. Their leaf buffers (clkbuf_5_27__f and clkbuf_5_29__f of those entries' trees) stand in
 the lower channel's east end at y = 790 um, up to 0.9 mm away, and one of the two nets also carries
-four antenna diodes. The routed repair gives late clock pins a buffer of their own only where the
-slew is over 135 ps at typical on its own extraction, and the closing rounds' antenna repair and
-reroutes come after it. So the base is not signed off; the miss stands in ``signoff/pending``.
+four antenna diodes. The routed repair gives the clock pins of a net a buffer of their own where
+their slew is over 135 ps at typical on its own extraction. It did so on 21 nets, 5 of them in
+entries 2 and 3, but not on these two, so they were under 135 ps there and rose to 179 ps through
+the closing rounds. Which change raised them was not traced. So the base is not signed off, and
+the miss stands in ``signoff/pending``.
