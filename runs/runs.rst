@@ -339,6 +339,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 53,637
      - 1,179,204
      - 0.349 ns before balance and 0.219 ns planned, 2,197 balance buffers; the rule is taken
+   * - r27
+     - 2
+     - GDS and sign-off, build of the present RTL (10d2315) at 8bf899c, 12 threads, three restarts in one folder
+     - +0.175
+     - 0.000
+     - +0.048 (fast)
+     - 0
+     - 0 router violations
+     - 59,843
+     - 1,245,239
+     - sign-off fails clocks only (12 egress FIFO clock pins at 179 ps at typical against 150); registers up to 0.477 ns from their mean at slow
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
