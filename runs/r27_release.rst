@@ -157,3 +157,35 @@ their slew is over 135 ps at typical on its own extraction. It did so on 21 nets
 entries 2 and 3, but not on these two, so they were under 135 ps there and rose to 179 ps through
 the closing rounds. Which change raised them was not traced. So the base is not signed off, and
 the miss stands in ``signoff/pending``.
+
+The rest of the base's run, after LVS::
+
+   PASS  drc          3 of 3 items passed, 3488 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL corvus_rpe (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+=====  =====  =====  ========  ==================================================================
+mode   check  corner slack     path
+=====  =====  =====  ========  ==================================================================
+func   setup  slow   +0.175    ``g_bank[1].u_bank/flush_valid`` to ``u_egress/egr_tdata[55]``
+func   hold   fast   +0.048    ``u_egress/g_entry[0].entry[124]`` to ``g_entry[5].entry[124]`` (scan neighbours)
+shift  setup  slow   +16.240   egr_tready to ``u_egress/egr_tdata[3]``
+shift  hold   fast   +0.048    as in func
+=====  =====  =====  ========  ==================================================================
+
+Power on the workload is 243.47 mW, of which the clock network takes 57.53 mW
+(``clock_power_mw``; r19 247.59 and 61.16 mW). IR drop is 1.96 mV (0.16%) on VDD and 1.58 mV
+(0.13%) on VSS. Port registers lie within 0.195 ns of the mean at slow (at most 0.5).
+
+Own checks on the base (``make own-checks``, run by the make after sign-off): scan shift (16
+chains, longest 682, 0 wrong bits), four-state, latency (8 and 5 cycles at worst), netlist
+figures (fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and final netlists),
+utilization (55.97%) and TopMetal2 pass. The clock check fails::
+
+   clock_skew: FAIL clk_core register arrival 0.477 ns from the mean at slow, over the limit of 0.300 ns
+   clock_skew: FAIL clk_core register arrival 0.327 ns from the mean at typ, over the limit of 0.300 ns
+
+with the macro branch 1.269 ns before the mean register at slow.
+
+``runs/r27_final.png`` is the finishing stage's ``final_full.png`` of r27, reduced with
+``convert -resize 720x -colors 64``.
