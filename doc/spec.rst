@@ -598,7 +598,7 @@ The chain count follows from the flop count. Fifteen chains of 700 hold 10,500 c
 * At INGRESS_DEPTH 4 the netlist has 11,405 clk_core flops, which needs 761 a chain (r02).
 * Each step of INGRESS_DEPTH moves 4 x 147 = 588 flops, so depth 3 would still have about 10,800.
 * At depth 2 the netlist has 10,197 clk_core flops, and the longest chain holds 680 (r03). The
-  frozen RTL has 10,218, in chains of 681 and 682 (r05).
+  frozen RTL has 10,218, in chains of 681 and 682 (r27, as in r05).
 * The clk_cfg chain holds 92 flops (r03).
 
 The chain cap therefore fixes INGRESS_DEPTH at 2.
@@ -619,8 +619,8 @@ of cells, so the core is (0.9 + 4.227) / 0.56 = 9.15 mm2, or 3.71 by 2.47 mm at 
 The trial placement at INGRESS_DEPTH 2 (r03) has 0.927 mm2 of cells and a core of 3715.20 by
 2475.90 um. That is 56.02% by the definition above, and 56.95% after placement. These are the
 trial's figures. The outline is fixed from the measured cell area at RTL freeze (section RTL
-freeze). The frozen RTL enters placement with 0.932 mm2 of cells (r05), and the core is
-3717.12 by 2479.68 um (die 3737.28 by 2502.36 um), 55.96% by the definition above. This outline
+freeze). The frozen RTL enters placement with 0.932 mm2 of cells (r27), and the core is
+3717.12 by 2479.68 um (die 3737.28 by 2502.36 um), 55.97% by the definition above. This outline
 is the one to join the sign-off limits.
 
 Bank rows
