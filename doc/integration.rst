@@ -15,7 +15,9 @@ The base revision of release 1.1 is signed off (SIGNOFF PASS in r19). Its clock 
 command does not judge and the project's own clock check fails. Its views were written in the
 release run r19. The ECO revision's status is given in the README. The RTL has since changed in
 the egress credit count only (specification section Egress), and that RTL is not signed off until
-its own build passes. The ports, registers and port budgets below are unchanged by it.
+its own build passes. The ports, registers and port budgets below are unchanged by it. Its build
+(r27) has the same outline and chains, but its bank rows start 0.48 um further west, and its pin
+positions were not compared with the table below.
 
 Outline and pins
 ================
