@@ -7,7 +7,7 @@ When every member page of a stripe has arrived, the slot's 256 parity beats leav
 AXI4-Stream egress port. Firmware opens, frees and aborts slots over a 32-bit AXI4-Lite port. The
 block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a timing ECO to 107 MHz.
 
-![Routed layout, run r19](runs/r19_final.png)
+![Routed layout, run r27](runs/r27_final.png)
 
 Release 1.1 is commit 8cd7aa3, built by one `make signoff THREADS=8` from a clean checkout into an
 empty build folder (run r19 for the base, e04 for the ECO revision), followed by the two halves of
@@ -16,15 +16,26 @@ empty build folder (run r19 for the base, e04 for the ECO revision), followed by
 Since release 1.1 the RTL has changed. The egress credit counts the reads that the sequencer
 issued instead of the credits it gave (commits 41d70d9 and 10d2315, specification section
 Egress), which mends a cycle with egr_tready high and no beat in a flush that follows another
-after a single stall. The figures and sign-off verdicts in this file are release 1.1's and do not
-describe the present RTL, which is not signed off until its own build passes. That build needed
-three flow changes, found in runs r24 to r26 and in the build itself (r27): the tree stage moves a clock gate
-that lies more than 800 um from its registers beside them (de68e6d), and global route keeps
+after a single stall. Its build needed three flow changes, found in runs r24 to r26 and in the
+build itself (r27): the tree stage moves a clock gate that lies more than 600 um from the centre
+of its registers' bounding box to that centre (de68e6d, then 8bf899c), and global route keeps
 Metal4's full capacity (20c4694) and routes the design again whole after its repairs (6e508ca).
 The other commits since 8cd7aa3 hold run records and documents, the second clock tree behind
 `CLOCK_TREE=second`, the routed repair's check and the rounds' trunk reroute for that tree, and
 report scripts. The credit change was taken by building the base again from the RTL, so no
 functional ECO or metal-change script was written for it.
+
+That build is r27 for the base and e06 for its ECO revision: `make signoff THREADS=12` from a
+clean checkout into an empty build folder, started at de68e6d and run again in the same folder
+after each of the three fixes, so that make rebuilt only the stages whose inputs had changed. The
+last start was at 8bf899c. It is not signed off. The base closes timing at 103 MHz (setup
++0.175 ns, hold +0.048 ns) and passes 28 of sign-off's checks, DRC and LVS among them, but fails
+the clock check: 12 register clock pins of the egress FIFO reach 179 ps of slew at the typical
+corner against 150 ps. The ECO revision closes 107 MHz (setup +0.128 ns) with 511 cells changed
+(0.85%) and passes 29 checks, the frozen check among them, but keeps the base's frozen tree and
+fails the clock check on the same pins (181 ps). No release 1.2 was made. The targets table
+below gives the present RTL's build, with release 1.1's figures beside it where they differ, and
+the miss stands in `signoff/pending` with its cause (record r27).
 
 Both revisions of release 1.1 are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
 with 29 checks passed, and 30 under the release bars (record 20 of 20). The ECO revision,
@@ -45,33 +56,36 @@ and 20.93 mW in the clock network against r19's 3,406, 61,827 and 61.16 mW, but 
 first tree stays. Its ECO
 revision e05 closed 9.346 ns with 165 cells changed and passes sign-off's timing, electrical,
 clocks, power and frozen checks, which points at the closing stage's repair, whose blind spot on
-these paths is not yet explained (record r23). The base's size (61,827
-cells against about 31,000) and the ECO margin of 0.4 ns are also open. Each open item stands in
+these paths is not yet explained (record r23). The base's size (59,843 cells in r27 against
+about 31,000) and the ECO margin of 0.4 ns are also open. Each open item stands in
 `signoff/pending` with its figure and run.
 
 ## Targets and results
 
-| target | specification | base revision, 103 MHz | run | ECO revision, 107 MHz | run |
-|---|---|---|---|---|---|
-| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.100 ns (sign-off, func, slow); shift met | r19 | setup +0.115 ns (sign-off, func, slow, at 9.346 ns); shift met | e04 |
-| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | r19 | met in both modes at every corner, worst +0.100 ns (fast) | e04 |
-| setup margin for the ECO | 0.4 ns | not reached: 43 endpoints fail at 9.346 ns, worst -0.263 ns | r19 | | |
-| changed instances | at most 3% of the base's standard cells | | | 683 in sign-off's count (514 added, 111 resized, 58 moved), 1.10% of the base's cells; 689 in the rounds' count, which includes 6 antenna diodes, of 1,854 allowed (3% of 61,827) | e04 |
-| sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | r19 | 3.847 to 3.873 on the final netlist | e04 |
-| egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | r19 | 1.000 on the final netlist | e04 |
-| ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | RTL | same RTL | |
-| last member written to first egress beat | at most 6 cycles | 5 (own latency check) | RTL | same RTL | |
-| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.96% | r19 | frozen | |
-| size | about 31,000 placed cells | 61,827 routed standard cells | r19 | 62,347 standard cells | e04 |
-| scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | r19 | the base's chains; every chain shifts on the final netlist | e04 |
-| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | up to 0.340 ns from the mean (slow); macro branch 1.18 ns early | r19 | frozen; as the base | e04 |
-| clock pin slew | at most 150 ps at typical (sign-off) | met (124 ps at typical) | r19 | met | e04 |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | r19 | met at every corner in both modes | e04 |
-| static IR drop | at most 3% per rail | 0.14% (1.69 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 247.6 mW on the workload, 61.2 mW of it in the clock network | r19 | 0.15% (1.76 mV) on VDD, 0.14% on VSS; 257.5 mW on the workload at 9.346 ns, 63.5 mW of it in the clock network | e04 |
-| DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | r19 | pass (as for the base); LVS pass | e04 |
-| equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | r19 | pass | e04 |
-| mutants, coverage | sign-off's bars | pass | r19 | same RTL | |
-| TopMetal2 | no shape | none drawn (own check) | r19 | none drawn (own check) | e04 |
+The present RTL's build: base revision r27 and ECO revision e06. Release 1.1's signed-off figures
+(r19, e04) are in the last column where they differ.
+
+| target | specification | base revision, 103 MHz (r27) | ECO revision, 107 MHz (e06) | release 1.1 (r19, e04) |
+|---|---|---|---|---|
+| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.175 ns (sign-off, func, slow); shift met | setup +0.128 ns (sign-off, func, slow, at 9.346 ns); shift met | +0.100 ns, +0.115 ns |
+| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.048 ns (fast) | met in both modes at every corner, worst +0.086 ns (fast) | +0.052 ns, +0.100 ns |
+| setup margin for the ECO | 0.4 ns | not reached: 30 endpoints fail at 9.346 ns, worst -0.188 ns (`make endpoint-slack`) | | 43 endpoints, worst -0.263 ns |
+| changed instances | at most 3% of the base's standard cells | | 511 (0.85% of the base's cells) in sign-off's count; 515 in the rounds' count (305 added, 148 resized, 62 moved) of 1,795 allowed (3% of 59,843) | 683 (1.10%) |
+| sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | 3.847 to 3.873 on the final netlist | same |
+| egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | 1.000 on the final netlist | same |
+| ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | same RTL | same |
+| last member written to first egress beat | at most 6 cycles | 5 (own latency check) | same RTL | same |
+| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.97% | frozen | 55.96% |
+| size | about 31,000 placed cells | 59,843 routed standard cells | 60,148 standard cells | 61,827, 62,347 |
+| scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | the base's chains; every chain shifts on the final netlist | same |
+| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | not met: up to 0.477 ns from the mean at slow and 0.327 ns at typical; macro branch 1.27 ns early | frozen; up to 0.478 ns from the mean at slow and 0.328 ns at typical | 0.340 ns, 1.18 ns |
+| clock pin slew | at most 150 ps at typical (sign-off) | not met: 179 ps at 12 of 10,310 register clock pins, all in the egress FIFO | not met: 181 ps at the same 12 pins (frozen tree) | met, 124 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | met at every corner in both modes | same |
+| static IR drop | at most 3% per rail | 0.16% (1.96 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 243.5 mW on the workload, 57.5 mW of it in the clock network | 0.17% (2.03 mV) on VDD, 0.14% on VSS; 253.1 mW on the workload at 9.346 ns, 59.8 mW of it in the clock network | 0.14%, 247.6 mW, 61.2 mW in the clock network |
+| DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | pass (as for the base); LVS pass | same |
+| equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | pass; frozen check pass | same |
+| mutants, coverage | sign-off's bars | pass (30 of 30 and 20 of 20; 100% of lines, 98.75% of branches) | same RTL | same |
+| TopMetal2 | no shape | none drawn (own check) | none drawn (own check) | same |
 
 Figures come from the sign-off run named in the table, or from the flow's stage reports where the
 run record says so. Run records are in `runs/`, and the figures of the recorded sign-off runs in
@@ -85,16 +99,18 @@ revision's power grid on the layers that signal wires share. These scripts do, a
 runs them after each sign-off run (`make own-checks`, `make own-checks-eco`). Each fails on the
 bad inputs in `tests/cases` (`make own-checks-bad`).
 
-| check | what it reads | base revision (r19) | ECO revision (e04) |
+| check | what it reads | base revision (r27) | ECO revision (e06) |
 |---|---|---|---|
 | scan shift through all 16 chains, traced from the netlist | final netlist, Icarus | pass: 16 chains, longest 682 | pass: 16 chains, longest 682 |
 | no control output unknown after reset | RTL, Icarus, four-state | pass | same RTL |
 | ingress to parity written at most 8 cycles, last write to first egress beat at most 6 | RTL, directed bench | pass: 8 and 5 at worst | same RTL |
 | fold_rate and egress_rate on the synthesized and final netlists | the sign-off command's gate-level workload runs | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both |
-| starting utilization by the specification's definition | placed database | pass: 55.96% | same placement |
-| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | fail: clk_core up to 0.340 ns from the mean at slow; macro branch 1.18 ns early | fail: 0.340 ns from the mean at slow (frozen tree) |
+| starting utilization by the specification's definition | placed database | pass: 55.97% | same placement |
+| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | fail: clk_core up to 0.477 ns from the mean at slow, 0.327 ns at typical; macro branch 1.27 ns early | fail: up to 0.478 ns from the mean at slow, 0.328 ns at typical (frozen tree) |
 | no TopMetal2 shape (TM2.bR if one is drawn) | GDS | pass: none drawn | pass: none drawn |
 | supply wiring equal to the base's on every layer | both final databases | | pass: equal on 8 layers |
+
+Release 1.1's own checks (r19, e04) passed but for the clock check, at 0.340 ns on both.
 
 The constraints set no slew limit on clock paths, so no clock slew script of our own is needed;
 the clock check fails if one is ever added.
@@ -126,7 +142,7 @@ models need Debian's `rumur`.
 | `make region-paths` | failing setup paths at slow and hold paths at fast between clock regions, with both region roots' arrivals and whether the miss is laid at the roots, at 9.346 ns unless `REGION_PERIOD_NS` says otherwise |
 | `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
-`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8); results repeat at a fixed thread count. A stage is
+`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8 and r27 with 12); results repeat at a fixed thread count. A stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
