@@ -189,3 +189,68 @@ with the macro branch 1.269 ns before the mean register at slow.
 
 ``runs/r27_final.png`` is the finishing stage's ``final_full.png`` of r27, reduced with
 ``convert -resize 720x -colors 64``.
+
+ECO revision (e06)
+------------------
+
+The four rounds ran on r27's final database at 9.346 ns, against a limit of 1,795 changes (3% of
+its 59,843 standard cells)::
+
+   Input of round1, setup slow: WNS -0.188 ns, TNS -1.772 ns, 30 endpoints failing
+   Changed by round1: 281 added, 147 resized, 61 moved, 0 removed, 347 rewired
+   Input of round2, setup slow: WNS 0.128 ns, TNS 0.000 ns, 0 endpoints failing
+   Changed by round2: 20 added, 1 resized, 1 moved, 0 removed, 20 rewired
+   Changed by round3: nothing, so the input is passed on without routing
+   Changed by round4: nothing, so the input is passed on without routing
+   eco: after the earlier rounds, 305 added, 148 resized, 62 moved, 0 removed against the base, 515 of 1795
+
+Round 1 closed setup, round 2 put buffers on hold paths under the round's margin, and rounds 3
+and 4 found nothing to change. Sign-off (``signoff run signoff/corvus_rpe_eco.toml -j 12
+--record``, beside the base's run)::
+
+   PASS  frozen       8 of 8 items passed, 302 s
+   PASS  electrical   19 of 19 items passed, 413 s
+   PASS  slack        39 of 39 items passed, 416 s
+   FAIL  clocks       14 of 16 items passed, 743 s
+           fail slew/func/typ_1p20V_25C: 180.95 ps (at most 150), u_egress/g_entry[3].entry[123]$_DFF_P_/CLK; 12 of 10310 pins over
+           fail slew/shift/typ_1p20V_25C: 180.95 ps (at most 150), u_egress/g_entry[3].entry[123]$_DFF_P_/CLK; 12 of 10310 pins over
+   PASS  ir           2 of 2 items passed, 773 s
+   PASS  lvs          10 of 10 items passed, 1058 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL corvus_rpe_eco (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+Setup +0.128 ns at 9.346 ns (``u_context/slot_state_flat[27]`` to the enable of the crossbar's bank 3
+clock gate), hold +0.086 ns at fast; sign-off's goal counts 511 changed cells (0.85%). Power on the
+workload at 9.346 ns is 253.13 mW, 59.77 mW of it in the clock network; IR drop 2.03 mV (0.17%)
+on VDD and 1.64 mV (0.14%) on VSS. The clock pins are the base's, since the tree is frozen. Own
+checks (``make own-checks-eco``): scan shift, four-state, latency, netlist figures (fold_rate
+3.847 to 3.873, egress_rate 1.000), utilization, TopMetal2 and the grid comparison (equal on 8
+layers) pass; the clock check fails at 0.478 ns at slow and 0.328 ns at typical.
+
+Changes from release 1.1
+------------------------
+
+=====================================================  ===================  ===================
+figure                                                 release 1.1          r27, e06
+=====================================================  ===================  ===================
+sign-off, base / revision                              PASS / PASS          FAIL / FAIL (clocks)
+checks passed, base / revision                         29 / 30              28 / 29
+standard cells, base / revision                        61,827 / 62,347      59,843 / 60,148
+cells changed by the ECO (sign-off's count)            683 (1.10%)          511 (0.85%)
+cells that drive clock nets                            8,620                7,010
+hold buffers in the base                               3,406                2,815
+mean register insertion at slow                        3.549 ns             3.120 ns
+register arrivals, largest deviation at slow           0.340 ns             0.477 ns
+register clock pin slew at typical                     124 ps               179 ps (12 pins over 150)
+setup WNS at 9.709 ns, base                            +0.100 ns            +0.175 ns
+endpoints failing at 9.346 ns on the base, worst       43, -0.263 ns        30, -0.188 ns
+setup WNS at 9.346 ns, revision                        +0.115 ns            +0.128 ns
+hold WNS, base / revision                              +0.052 / +0.100 ns   +0.048 / +0.086 ns
+power, base / revision                                 247.59 / 257.53 mW   243.47 / 253.13 mW
+clock network power, base / revision                   61.16 / 63.54 mW     57.53 / 59.77 mW
+IR drop on VDD, base / revision                        0.14% / 0.15%        0.16% / 0.17%
+=====================================================  ===================  ===================
+
+The release bars (``make release``) were not run, since neither revision passes. The views of
+both revisions were written by their ``make views`` steps after the own checks. ``runs/signoff.csv``
+is the record of the two recorded runs.

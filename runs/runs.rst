@@ -350,6 +350,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 59,843
      - 1,245,239
      - sign-off fails clocks only (12 egress FIFO clock pins at 179 ps at typical against 150); registers up to 0.477 ns from their mean at slow
+   * - e06
+     - 2
+     - 107 MHz ECO revision of r27, four rounds (two changed anything), 12 threads
+     - +0.128 (at 9.346 ns)
+     - 0.000
+     - +0.086 (fast)
+     - 0
+     - 0 router violations
+     - 60,148
+     - 1,250,904
+     - sign-off fails clocks only (the base's 12 pins, 181 ps at typical, frozen tree); 511 cells changed (0.85%); frozen check passes
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -359,4 +370,4 @@ the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
 beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run of each revision, as
-``signoff run signoff/NAME.toml --record`` writes them (r19 for the base, e04 for the revision).
+``signoff run signoff/NAME.toml --record`` writes them (r27 for the base, e06 for the revision).
