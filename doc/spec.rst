@@ -473,9 +473,9 @@ The testbench's workload run prints two figures.
   high, from a flush's first beat to its TLAST. The requirement is 1.0.
 
 The bench measured the figures below on the RTL. Sign-off's gate-level workload runs gave
-fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of
-release 1.1's base (r19), and the same on the final netlist of its ECO revision (e04), as the
-project's own netlist figures check reads them.
+fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of the
+base (r27), and the same on the final netlist of the ECO revision (e06), as the project's own
+netlist figures check reads them. Release 1.1's netlists (r19, e04) gave the same figures.
 
 .. list-table::
    :header-rows: 1
