@@ -608,6 +608,9 @@ proc end_round {} {
   if {[tcl::mathop::+ {*}[lmap {kind names} $round_changes {llength $names}]] == 0} {
     write_changes [check_budget "routing"]
     file copy -force $::env(STAGE_INPUT) $::env(STAGE_OUTPUT)
+    # The copy keeps its input's date, which is older than the input's extraction, so a later make
+    # would take the output as out of date and run the round again.
+    file mtime $::env(STAGE_OUTPUT) [clock seconds]
     set lines [misses_lines "Input of $round_name" $::misses_before]
     lappend lines "Changed by $round_name: nothing, so the input is passed on without routing" \
       {*}$::repair_stops
