@@ -251,6 +251,9 @@ clock network power, base / revision                   61.16 / 63.54 mW     57.5
 IR drop on VDD, base / revision                        0.14% / 0.15%        0.16% / 0.17%
 =====================================================  ===================  ===================
 
-The release bars (``make release``) were not run, since neither revision passes. The views of
-both revisions were written by their ``make views`` steps after the own checks. ``runs/signoff.csv``
-is the record of the two recorded runs.
+The release bars (``make release``) were not run, since neither revision passes. The base's views
+were written by its ``make views`` step after its own checks. The revision's ``make views`` step
+began by running rounds 3 and 4 again, because a round that changes nothing passed its input on
+with its input's older date (mended in 761894b), and it had not ended when this record was
+written, so the revision's views of r27's build are not part of it. ``runs/signoff.csv`` is the
+record of the two recorded runs.
