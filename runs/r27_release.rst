@@ -251,9 +251,11 @@ clock network power, base / revision                   61.16 / 63.54 mW     57.5
 IR drop on VDD, base / revision                        0.14% / 0.15%        0.16% / 0.17%
 =====================================================  ===================  ===================
 
-The release bars (``make release``) were not run, since neither revision passes. The base's views
-were written by its ``make views`` step after its own checks. The revision's ``make views`` step
-began by running rounds 3 and 4 again, because a round that changes nothing passed its input on
-with its input's older date (mended in 761894b), and it had not ended when this record was
-written, so the revision's views of r27's build are not part of it. ``runs/signoff.csv`` is the
-record of the two recorded runs.
+The release bars (``make release``) were not run, since neither revision passes. Both revisions'
+views were written by their ``make views`` steps after the own checks. The revision's step first
+ran rounds 3 and 4 again, because a round that changes nothing passed its input on with its
+input's older date (mended in 761894b). Both passed their inputs on again, and their copies kept
+the old date, so the final database and GDS that sign-off had read (18:00) were not rebuilt, and
+the views were written from them. The make ended at 19:13 with an error from the own clock check
+of each revision and from nothing else. ``runs/signoff.csv`` is the record of the two recorded
+runs.
