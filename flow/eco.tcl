@@ -117,6 +117,7 @@ set changed {}
 set balance_line "Clock leaf balance not run, since nothing needed repair"
 set trim_line "Root trim not run, since nothing needed repair"
 set slew_line "Clock slew repair not run, since nothing needed repair"
+set split_line "Clock leaf nets split: none, since nothing needed repair"
 set trunk [llength [get_cells -quiet clock_trunk_*]]
 set roots_apart [expr {$trunk ? [root_spread] : 0.0}]
 if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 || $roots_apart > 0.05} {
@@ -168,12 +169,27 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   # CLOCK SLEW, FIRST TREE
   # Sign-off holds clock pins to 150 ps at the typical corner. A leaf buffer legalized far from
   # its registers (400 um in r06) misses it, and a buffer is put at the centre of its loads. The
-  # repair keys on 135 ps, since rerouting moves a slew by a few picoseconds. The first tree keeps
-  # this repair unchanged, so that it still builds release 1.1's design.
+  # repair keys on 135 ps, and also on distance: a register more than 400 um from its leaf
+  # driver gets the buffer whatever its slew here, since this stage routes such a net again. In
+  # r27 two egress FIFO leaf nets 0.9 mm long read 118 ps here and 180 ps once routed again,
+  # with 30 and 60% more wire capacitance. The macro branch is dont_touch and is left alone.
   set late_loads [dict create]
+  set far_limit [expr {400 * $dbu}]
   if {!$trunk} {
     foreach pin [all_registers -clock_pins] {
-      if {[clock_pin_slew $pin typ] > 0.135} {
+      set db_pin [sta::sta_to_db_pin $pin]
+      set db_net [$db_pin getNet]
+      if {[[[$db_pin getInst] getMaster] isBlock] || [$db_net isDoNotTouch]} {
+        continue
+      }
+      set far 0
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] == 1} {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+        lassign [$db_pin getAvgXY] found x y
+        set far [expr {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit}]
+      }
+      if {$far || [clock_pin_slew $pin typ] > 0.135} {
         dict lappend late_loads [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
@@ -192,6 +208,8 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
       [expr {$sum_y / $count / double($dbu)}]]
     puts "eco: $count clock pins on $net get a buffer of their own"
   }
+  set split_line [format "Clock leaf nets split: %d, for %d register clock pins over 135 ps at typical or 400 um from their driver" \
+    [dict size $late_loads] [llength [concat {*}[dict values $late_loads]]]]
 
   # Hold buffers are kept off paths with less than 0.2 ns of setup slack while any other fix
   # exists. New cells are sized on placement estimates (EST-0027), so slew, capacitance and
@@ -264,6 +282,9 @@ if {$trunk} {
   puts $report $slew_line
 }
 puts $report $balance_line
+if {!$trunk} {
+  puts $report $split_line
+}
 puts $report "Nets rerouted [llength $changed]"
 puts $report "Router violations $violations"
 puts $report "Nets over the antenna ratio $antenna_nets"
