@@ -14,10 +14,12 @@ The base revision of release 1.1 is signed off (SIGNOFF PASS in r19). Its clock 
 0.340 ns from the mean at the slow corner against the specification's 0.3 ns, which the sign-off
 command does not judge and the project's own clock check fails. Its views were written in the
 release run r19. The ECO revision's status is given in the README. The RTL has since changed in
-the egress credit count only (specification section Egress), and that RTL is not signed off until
-its own build passes. The ports, registers and port budgets below are unchanged by it. Its build
-(r27) has the same outline and chains, but its bank rows start 0.48 um further west, and its pin
-positions were not compared with the table below.
+the egress credit count only (specification section Egress). Its build, r29 for the base and e07
+for the ECO revision, is signed off (SIGNOFF PASS on both); its clock arrivals spread 0.506 ns
+from the mean at the slow corner, which the own clock check fails. The ports, registers and port
+budgets below are unchanged by it. That build has the same outline and chains, but its bank rows
+start 0.48 um further west, and its pin positions were not compared with the table below. The
+clock, IR and power figures below are release 1.1's; r29's are in the README.
 
 Outline and pins
 ================

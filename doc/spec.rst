@@ -474,7 +474,7 @@ The testbench's workload run prints two figures.
 
 The bench measured the figures below on the RTL. Sign-off's gate-level workload runs gave
 fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of the
-base (r27), and the same on the final netlist of the ECO revision (e06), as the project's own
+base (r29), and the same on the final netlist of the ECO revision (e07), as the project's own
 netlist figures check reads them. Release 1.1's netlists (r19, e04) gave the same figures.
 
 .. list-table::
@@ -598,7 +598,7 @@ The chain count follows from the flop count. Fifteen chains of 700 hold 10,500 c
 * At INGRESS_DEPTH 4 the netlist has 11,405 clk_core flops, which needs 761 a chain (r02).
 * Each step of INGRESS_DEPTH moves 4 x 147 = 588 flops, so depth 3 would still have about 10,800.
 * At depth 2 the netlist has 10,197 clk_core flops, and the longest chain holds 680 (r03). The
-  frozen RTL has 10,218, in chains of 681 and 682 (r27, as in r05).
+  frozen RTL has 10,218, in chains of 681 and 682 (r29, as in r05).
 * The clk_cfg chain holds 92 flops (r03).
 
 The chain cap therefore fixes INGRESS_DEPTH at 2.
@@ -619,7 +619,7 @@ of cells, so the core is (0.9 + 4.227) / 0.56 = 9.15 mm2, or 3.71 by 2.47 mm at 
 The trial placement at INGRESS_DEPTH 2 (r03) has 0.927 mm2 of cells and a core of 3715.20 by
 2475.90 um. That is 56.02% by the definition above, and 56.95% after placement. These are the
 trial's figures. The outline is fixed from the measured cell area at RTL freeze (section RTL
-freeze). The frozen RTL enters placement with 0.932 mm2 of cells (r27), and the core is
+freeze). The frozen RTL enters placement with 0.932 mm2 of cells (r29), and the core is
 3717.12 by 2479.68 um (die 3737.28 by 2502.36 um), 55.97% by the definition above. This outline
 is the one to join the sign-off limits.
 
@@ -773,6 +773,14 @@ is therefore built by region.
   driver whose registers arrive early gets a chain of up to eight sg13g2_buf_2 ahead of it, about
   0.14 ns each at the slow corner, to the lowest target that leaves the registers within 0.22 ns
   of their mean. The routed repair balances the leaves once more on the extraction.
+* The routed repair then gives registers far from their leaf driver a clock buffer of their own.
+  A leaf net's register clock pins are grouped by place (pins within 200 um of each other share a
+  group), and a group with a pin more than 300 um from the driver, or over 135 ps at the typical
+  corner, gets a buffer at its register nearest the group's centre. The tree builder legalizes
+  the egress FIFO's leaf buffers into the lower channel, up to 1 mm from their registers in the
+  east strip, and two such nets, routed again by the repair, reached 180 ps at typical against
+  sign-off's 150 ps (r27). The buffers come one stage after the balance, so their registers are
+  the latest (up to 0.506 ns from the mean at slow in r29).
 * Register arrivals of each clock are held within 0.3 ns of their mean at each corner, the margin
   that the sign-off limits give to the registers on port paths. The project's own clock check
   reads the routed design against it.
@@ -1081,8 +1089,7 @@ own extraction, made after its incremental route (``make eco-check``): for a tre
 clk_core register more than 0.27 ns from the mean at slow, typical or fast stops the flow there.
 The 30 ps under the 0.3 ns limit cover the closing stage's incremental routes. The first tree's
 flow does not wait for the check and is never stopped by it, since its registers lie up to
-0.340 ns from the mean (r19) and it still builds release 1.1's design; its routed repair report is
-release 1.1's. The check's report gives the root arrivals, the register deviation at three corners, the clock tree
+0.506 ns from the mean (r29). The check's report gives the root arrivals, the register deviation at three corners, the clock tree
 pin slew by kind, and the worst setup slack at slow and hold slack at fast between regions
 (launch and capture registers below different roots) beside those within one region. Paths from
 or to macros, ports and clk_cfg registers are in neither column.
@@ -1091,8 +1098,9 @@ For the second tree the stage's own clock slew repair covers every clock tree pi
 trunk, upper, group driver and leaf buffer inputs, gate CLK pins and register clock pins): a pin
 over 135 ps gets its driver one size larger, up to sg13g2_buf_16, and no level is added (row D18).
 A pin whose driver is already sg13g2_buf_16, or is the dont_touch macro branch, is left and listed
-in the stage's clock slew report. The first tree keeps its repair: a buffer at the centre of the
-register clock pins over 135 ps at typical.
+in the stage's clock slew report. The first tree's repair gives registers far from their leaf
+driver, or over 135 ps at typical, a buffer of their own by groups, as section Clock tree
+says.
 
 Carried trial
 ~~~~~~~~~~~~~

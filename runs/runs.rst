@@ -361,6 +361,39 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 60,148
      - 1,250,904
      - sign-off fails clocks only (the base's 12 pins, 181 ps at typical, frozen tree); 511 cells changed (0.85%); frozen check passes
+   * - r28
+     - 2
+     - routed repair of r27's routed database at 274951c (far registers of a net split off together), 12 threads; stopped in the first closing round
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router violations
+     - not run
+     - not run
+     - no egress FIFO clock pin over 120 ps at typical, but a shared buffer between two places 1.3 mm apart drove 326 ps, and a register left on a split net read 169 ps; groups by place follow
+   * - r29
+     - 2
+     - GDS and sign-off, r27's stages to the route stage with the routed repair and later stages at 4d8a4be, sign-off at 0ad5958, 12 threads
+     - +0.124
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router violations
+     - 60,258
+     - 1,255,804
+     - SIGNOFF PASS, 29 checks; register clock pins 87 ps at most at typical; registers up to 0.506 ns from their mean at slow
+   * - e07
+     - 2
+     - 107 MHz ECO revision of r29, four rounds (two changed anything), 12 threads
+     - +0.142 (at 9.346 ns)
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router violations
+     - 60,640
+     - 1,262,565
+     - SIGNOFF PASS, 30 checks; 0.91% of cells changed; frozen check passes
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -370,4 +403,4 @@ the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
 beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run of each revision, as
-``signoff run signoff/NAME.toml --record`` writes them (r27 for the base, e06 for the revision).
+``signoff run signoff/NAME.toml --record`` writes them (r29 for the base, e07 for the revision).
