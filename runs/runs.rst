@@ -371,7 +371,7 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 0 router violations
      - not run
      - not run
-     - no egress FIFO clock pin over 120 ps at typical, but a shared buffer between two places 1.3 mm apart drove 326 ps, and a register left on a split net read 169 ps; groups by place follow
+     - no egress FIFO clock pin over 120 ps at typical, but one buffer for registers in two places 1.3 mm apart drove them at 326 ps, and a register left on a split net read 169 ps; groups by place follow
    * - r29
      - 2
      - GDS and sign-off, r27's stages to the route stage with the routed repair and later stages at 4d8a4be, sign-off at 0ad5958, 12 threads
