@@ -137,3 +137,131 @@ proc clock_pin_slew {pin corner} {
   }
   return [tcl::mathfunc::max {*}$slews]
 }
+
+# CLOCK PIN GROUPS
+# A leaf net's register clock pins, grouped by place: two pins within the link distance (database
+# units, Manhattan) of each other share a group. Each group is a list of {pin x y}.
+proc clock_pin_groups {pins link} {
+  set points {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend points [list $pin $x $y]
+  }
+  set groups {}
+  while {[llength $points]} {
+    set group [list [lindex $points 0]]
+    set points [lrange $points 1 end]
+    for {set member 0} {$member < [llength $group]} {incr member} {
+      lassign [lindex $group $member] pin x y
+      set rest {}
+      foreach point $points {
+        if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $link} {
+          lappend group $point
+        } else {
+          lappend rest $point
+        }
+      }
+      set points $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# FAR REGISTER GROUPS
+# Sign-off holds clock pins to 150 ps at the typical corner. A leaf buffer legalized far from its
+# registers (400 um in r06, up to 1 mm in r27) misses it, and such registers are given a driver
+# near them. Each leaf net's register clock pins are grouped by place (clock_pin_groups, link um
+# apart at most), and a group with a pin more than far um from the net's driver, or over
+# slew_limit ns at slew_corner where a corner is given, is far. Where one far group holds all the
+# net's registers and the driver is a buffer, the driver itself is moved to them, since a buffer
+# of their own would only add a stage; otherwise the group gets a buffer_cell of its own. The
+# driver or new buffer stands at the group's register nearest the group's centre, since a centre
+# may lie on a macro. Distance counts whatever a later routing does to the slew: in r27 two
+# egress FIFO leaf nets 0.9 mm long read 118 ps on the routed extraction and 180 ps once routed
+# again, with 30 and 60% more wire capacitance; in r28, with one buffer for all pins over 400 um
+# of a net, a register 336 um from its driver read 169 ps on the wire that the net kept towards
+# the new buffer, and the new buffer of a net whose far registers lay in two places 1.3 mm apart,
+# put between them, drove them at 326 ps. The flow runs this ahead of each leaf balance, so that
+# the balance times the new drivers as leaves: in r29 the routed repair split 174 groups after
+# its balance, and their registers arrived up to 0.506 ns after the mean at slow. The macro
+# branch is dont_touch and is left alone. New and moved cells are legalized by the caller.
+# Returns the number of groups given a buffer, of drivers moved and of register clock pins
+# concerned.
+proc split_far_clock_groups {link far slew_corner slew_limit buffer_cell} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set far_limit [expr {$far * $dbu}]
+  set leaf_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[[[$db_pin getInst] getMaster] isBlock] || [[$db_pin getNet] isDoNotTouch]} {
+      continue
+    }
+    dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set late_groups {}
+  set moves {}
+  dict for {net pins} $leaf_pins {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    set driver_xy {}
+    if {[llength $driver] == 1} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set driver_xy [list $driver_x $driver_y]
+    }
+    set groups [clock_pin_groups $pins [expr {$link * $dbu}]]
+    set net_late {}
+    foreach group $groups {
+      set late 0
+      foreach point $group {
+        lassign $point pin x y
+        if {([llength $driver_xy] && abs($x - $driver_x) + abs($y - $driver_y) > $far_limit) ||
+            ($slew_corner ne "" && [clock_pin_slew $pin $slew_corner] > $slew_limit)} {
+          set late 1
+        }
+      }
+      if {$late} {
+        lappend net_late $group
+      }
+    }
+    set driver_cell [expr {[llength $driver] == 1 ? [get_cells -of_objects $driver] : ""}]
+    if {[llength $groups] == 1 && [llength $net_late] == 1 && $driver_cell ne "" &&
+        [string match sg13g2_buf_* [get_property $driver_cell ref_name]] &&
+        [llength [get_nets -quiet -of_objects $driver]] == 1 &&
+        [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] == [llength $pins]} {
+      lappend moves [list $driver_cell [lindex $net_late 0]]
+    } else {
+      foreach group $net_late {
+        lappend late_groups [list $net $group]
+      }
+    }
+  }
+  set pins_concerned 0
+  foreach item [concat $late_groups $moves] {
+    lassign $item owner group
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set count [llength $group]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set place [lindex [lsort -integer -index 0 [lmap point $group {
+      list [expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}] {*}[lrange $point 1 2]
+    }]] 0]
+    incr pins_concerned $count
+    if {[lsearch -exact $moves $item] >= 0} {
+      set inst [sta::sta_to_db_inst $owner]
+      $inst setLocation [lindex $place 1] [lindex $place 2]
+      $inst setPlacementStatus PLACED
+      puts "clock split: leaf driver [get_full_name $owner] moved to its $count clock pins"
+    } else {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [lmap point $group {lindex $point 0}] \
+        -buffer_name clkbuf_slew -net_name clknet_slew \
+        -location [list [expr {[lindex $place 1] / double($dbu)}] [expr {[lindex $place 2] / double($dbu)}]]
+      puts "clock split: $count clock pins on $owner get a buffer of their own"
+    }
+  }
+  return [list [llength $late_groups] [llength $moves] $pins_concerned]
+}

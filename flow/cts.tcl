@@ -1,6 +1,7 @@
 set stage_start [clock seconds]
 source flow/load.tcl
 source flow/clock_layout.tcl
+source flow/clock_balance.tcl
 
 # MACRO CLOCK PINS
 # The 32 SRAM clock pins are taken off clk_core, so that the tree builder balances the registers
@@ -120,6 +121,15 @@ foreach cell [get_cells clkbuf_*] {
   puts "cts: [get_full_name $cell] drove [llength $loads] loads, now $groups buffers"
 }
 
+detailed_placement
+
+# FAR REGISTERS
+# A leaf buffer that legalization left far from its registers is moved to them, or its far
+# registers get a buffer of their own (split_far_clock_groups), here, ahead of the leaf balance,
+# which then times the new drivers as leaves. Placement decides the distance; there are no
+# parasitics yet to judge slew by, and the routed repair judges it.
+lassign [split_far_clock_groups 200 300 "" 0 $::env(CTS_ROOT_BUF)] split_groups split_moves split_pins
+puts "cts: far register groups: $split_groups given a buffer, $split_moves leaf drivers moved, $split_pins register clock pins"
 detailed_placement
 check_placement -verbose
 

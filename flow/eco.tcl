@@ -106,36 +106,6 @@ proc trim_roots {} {
     $before $before_line $after $after_line [expr {[llength $trimmed] ? [join $trimmed ", "] : "nothing trimmed"}]]
 }
 
-# CLOCK PIN GROUPS
-# A leaf net's register clock pins, grouped by place: two pins within the link distance (database
-# units, Manhattan) of each other share a group. Each group is a list of {pin x y}.
-proc clock_pin_groups {pins link} {
-  set points {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend points [list $pin $x $y]
-  }
-  set groups {}
-  while {[llength $points]} {
-    set group [list [lindex $points 0]]
-    set points [lrange $points 1 end]
-    for {set member 0} {$member < [llength $group]} {incr member} {
-      lassign [lindex $group $member] pin x y
-      set rest {}
-      foreach point $points {
-        if {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) <= $link} {
-          lappend group $point
-        } else {
-          lappend rest $point
-        }
-      }
-      set points $rest
-    }
-    lappend groups $group
-  }
-  return $groups
-}
-
 # REPAIR
 # Slew, capacitance and fanout first, then timing. Data paths only: the resizer leaves clock nets
 # alone, and the macro branch and clock delay cells are dont_touch. Setup is repaired without
@@ -147,7 +117,7 @@ set changed {}
 set balance_line "Clock leaf balance not run, since nothing needed repair"
 set trim_line "Root trim not run, since nothing needed repair"
 set slew_line "Clock slew repair not run, since nothing needed repair"
-set split_line "Clock leaf groups split: none, since nothing needed repair"
+set split_line "Clock far register groups: none, since nothing needed repair"
 set trunk [llength [get_cells -quiet clock_trunk_*]]
 set roots_apart [expr {$trunk ? [root_spread] : 0.0}]
 if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 || $roots_apart > 0.05} {
@@ -190,78 +160,24 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
     puts "eco: $slew_line"
   }
 
+  # FAR REGISTERS, FIRST TREE
+  # The tree stage gave far registers a driver near them by placement. Groups of register clock
+  # pins over 135 ps at typical on this extraction, or left more than 300 um from their driver,
+  # are moved or split the same way (split_far_clock_groups) ahead of the leaf balance. Their new
+  # nets have no extraction in this session until the stage routes them: on r29's routed database
+  # the session read the new buffers' registers up to 0.32 ns earlier than the extraction after
+  # the new routes, so the balance can only be as good as the tree stage's split.
+  if {!$trunk} {
+    lassign [split_far_clock_groups 200 300 typ 0.135 $::env(CTS_ROOT_BUF)] split_groups split_moves split_pins
+    set split_line [format "Clock far register groups: %d given a buffer, %d leaf drivers moved, for %d register clock pins over 135 ps at typical or 300 um from their driver" \
+      $split_groups $split_moves $split_pins]
+  }
+
   # The leaves are balanced again on the extraction, which differs from the global route
   # estimate.
   set balance_line [format \
     "Clock leaf balance: deviation from the mean %.3f ns before, %.3f ns planned, %d buffers" \
     {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22]]
-
-  # CLOCK SLEW, FIRST TREE
-  # Sign-off holds clock pins to 150 ps at the typical corner. A leaf buffer legalized far from
-  # its registers (400 um in r06) misses it, and such registers get a buffer of their own. Each
-  # leaf net's register clock pins are grouped by place (clock_pin_groups, 200 um apart at most),
-  # and a group with a pin over 135 ps here or more than 300 um from the net's driver gets the
-  # buffer, whatever its slew, since this stage routes such a net again: in r27 two egress FIFO
-  # leaf nets 0.9 mm long read 118 ps here and 180 ps once routed again, with 30 and 60% more
-  # wire capacitance, and in r28, with one buffer for all pins over 400 um of a net, a register
-  # 336 um from its driver read 169 ps on the wire that the net kept towards the new buffer, and
-  # the new buffer of a net whose far registers lay in two places 1.3 mm apart, put between
-  # them, drove them at 326 ps. The buffer stands at the group's register nearest the group's
-  # centre, since a centre may lie on a macro. The macro branch is dont_touch and is left alone.
-  set late_groups {}
-  set far_limit [expr {300 * $dbu}]
-  if {!$trunk} {
-    set leaf_pins [dict create]
-    foreach pin [all_registers -clock_pins] {
-      set db_pin [sta::sta_to_db_pin $pin]
-      if {[[[$db_pin getInst] getMaster] isBlock] || [[$db_pin getNet] isDoNotTouch]} {
-        continue
-      }
-      dict lappend leaf_pins [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    dict for {net pins} $leaf_pins {
-      set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-      set driver_xy {}
-      if {[llength $driver] == 1} {
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-        set driver_xy [list $driver_x $driver_y]
-      }
-      foreach group [clock_pin_groups $pins [expr {200 * $dbu}]] {
-        set late 0
-        foreach point $group {
-          lassign $point pin x y
-          if {([llength $driver_xy] && abs($x - $driver_x) + abs($y - $driver_y) > $far_limit) ||
-              [clock_pin_slew $pin typ] > 0.135} {
-            set late 1
-          }
-        }
-        if {$late} {
-          lappend late_groups [list $net $group]
-        }
-      }
-    }
-  }
-  foreach item $late_groups {
-    lassign $item net group
-    set sum_x 0
-    set sum_y 0
-    foreach point $group {
-      incr sum_x [lindex $point 1]
-      incr sum_y [lindex $point 2]
-    }
-    set count [llength $group]
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
-    set place [lindex [lsort -integer -index 0 [lmap point $group {
-      list [expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}] {*}[lrange $point 1 2]
-    }]] 0]
-    insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins [lmap point $group {lindex $point 0}] \
-      -buffer_name clkbuf_slew -net_name clknet_slew \
-      -location [list [expr {[lindex $place 1] / double($dbu)}] [expr {[lindex $place 2] / double($dbu)}]]
-    puts "eco: $count clock pins on $net get a buffer of their own"
-  }
-  set split_line [format "Clock leaf groups split: %d, for %d register clock pins over 135 ps at typical or 300 um from their driver" \
-    [llength $late_groups] [llength [concat {*}[lmap item $late_groups {lindex $item 1}]]]]
 
   # Hold buffers are kept off paths with less than 0.2 ns of setup slack while any other fix
   # exists. New cells are sized on placement estimates (EST-0027), so slew, capacitance and
@@ -333,10 +249,10 @@ if {$trunk} {
   puts $report $trim_line
   puts $report $slew_line
 }
-puts $report $balance_line
 if {!$trunk} {
   puts $report $split_line
 }
+puts $report $balance_line
 puts $report "Nets rerouted [llength $changed]"
 puts $report "Router violations $violations"
 puts $report "Nets over the antenna ratio $antenna_nets"

@@ -150,7 +150,7 @@ export CLOCK_ROUTING_LAYER = Metal4
 .PHONY: cts
 cts: $(CTS_DB)
 
-$(CTS_TREE_DB): $(PLACE_DB) $(call stamp,cts_tree,flow/config.mk $(CTS_SCRIPT) $(CTS_HELPERS) flow/load.tcl flow/clock_layout.tcl $(CONSTRAINTS),$(CTS_SETTINGS) $(TREE_SETTINGS))
+$(CTS_TREE_DB): $(PLACE_DB) $(call stamp,cts_tree,flow/config.mk $(CTS_SCRIPT) $(CTS_HELPERS) flow/load.tcl flow/clock_layout.tcl flow/clock_balance.tcl $(CONSTRAINTS),$(CTS_SETTINGS) $(TREE_SETTINGS))
 	rm -f $@
 	$(call run_stage,$<,$@,$(CTS_SCRIPT),$(CTS_SETTINGS))
 	echo $(CLOCK_TREE) > $(TREE_FILE)
