@@ -64,12 +64,76 @@ proc insert_clock_delay {driver buffer_cell} {
 }
 set clock_balance_count 0
 
+# Leaf drivers that lie on the clock path of each leaf driver: an upper buffer of the register
+# trees that also drives registers directly is a leaf driver, and so are the leaves below it.
+proc clock_leaf_ancestors {drivers} {
+  set ancestors [dict create]
+  dict for {driver pins} $drivers {
+    set above {}
+    set cell [get_cells $driver]
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set input [clock_leaf_input $cell]
+      if {[llength $input] != 1} {
+        break
+      }
+      set upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"]
+      if {[llength $upstream] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $upstream]
+      if {[dict exists $drivers [get_full_name $cell]]} {
+        lappend above [get_full_name $cell]
+      }
+    }
+    dict set ancestors $driver $above
+  }
+  return $ancestors
+}
+
+# Chain lengths for one target. A chain ahead of a leaf driver delays every leaf driver below it
+# as well, so drivers are taken from the top down, each chain counts what the chains above it
+# already give, and a driver's chain is no longer than the shortest that any leaf below it wants,
+# so that no register is pushed past the target by a chain above it. In r08 to r29 each leaf was
+# given its own chain as if alone, and the leaves below a delayed upper buffer came out late: in
+# the r29 flow's trial with far registers split at the tree stage, bank 1's registers below two
+# such chains lay 0.367 ns after the mean at global route, where the balance had planned 0.219.
+# Returns the chain lengths and the resulting shift of each driver's registers, in ns.
+proc clock_leaf_chains {means ancestors below target step max_buffers} {
+  set wanted [dict map {driver mean} $means {expr {round(($target - $mean) / $step)}}]
+  set counts [dict create]
+  set shifts [dict create]
+  set order [lsort -integer -index 1 [lmap driver [dict keys $means] {
+    list $driver [llength [dict get $ancestors $driver]]
+  }]]
+  foreach driver [lmap item $order {lindex $item 0}] {
+    set inherited 0
+    foreach above [dict get $ancestors $driver] {
+      incr inherited [dict get $counts $above]
+    }
+    set limit [dict get $wanted $driver]
+    foreach leaf [dict get $below $driver] {
+      set limit [expr {min($limit, [dict get $wanted $leaf])}]
+    }
+    set count [expr {min($max_buffers, max(0, $limit - $inherited))}]
+    dict set counts $driver $count
+    dict set shifts $driver [expr {($count + $inherited) * $step}]
+  }
+  return [list $counts $shifts]
+}
+
 # Chains of up to max_buffers cells of buffer_cell, each taken to add step ns at the corner. The
 # target is the lowest that leaves the registers within goal ns of their mean, since every cell
 # adds insertion delay, or else the one that leaves the smallest deviation. The stage times the
 # result again once the new cells are placed and their nets routed.
 proc balance_clock_leaves {corner buffer_cell step max_buffers goal} {
   set drivers [clock_leaf_drivers]
+  set ancestors [clock_leaf_ancestors $drivers]
+  set below [dict map {driver pins} $drivers {list}]
+  dict for {driver above} $ancestors {
+    foreach upper $above {
+      dict lappend below $upper $driver
+    }
+  }
   set arrivals [dict create]
   dict for {driver pins} $drivers {
     dict set arrivals $driver [clock_pin_arrivals $pins $corner]
@@ -93,10 +157,7 @@ proc balance_clock_leaves {corner buffer_cell step max_buffers goal} {
     return [list $deviation_before $deviation_before 0]
   }
   for {set target [expr {$centre - 0.4}]} {$target <= $centre + 0.4} {set target [expr {$target + 0.01}]} {
-    set counts [dict map {driver mean} $means {
-      expr {min($max_buffers, max(0, round(($target - $mean) / $step)))}
-    }]
-    set shifts [dict map {driver count} $counts {expr {$count * $step}}]
+    lassign [clock_leaf_chains $means $ancestors $below $target $step $max_buffers] counts shifts
     set deviation [clock_leaf_deviation $drivers $arrivals $shifts]
     if {$deviation < $best_deviation} {
       set best_deviation $deviation
