@@ -64,45 +64,6 @@ proc insert_clock_delay {driver buffer_cell} {
 }
 set clock_balance_count 0
 
-# The balance cells of a chain directly ahead of a leaf driver, nearest the driver first.
-proc clock_leaf_chain {driver} {
-  set chain {}
-  set cell [get_cells $driver]
-  while {1} {
-    set input [clock_leaf_input $cell]
-    if {[llength $input] != 1} {
-      break
-    }
-    set net [get_nets -of_objects $input]
-    set upstream [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {[llength $upstream] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
-      break
-    }
-    set cell [get_cells -of_objects $upstream]
-    if {![string match clkbuf_balance_* [get_full_name $cell]]} {
-      break
-    }
-    lappend chain [get_full_name $cell]
-  }
-  return $chain
-}
-
-# A balance cell taken out of its chain: its load moves to its input net, and the cell and its
-# output net are removed from the database. The stage legalizes and routes what changed.
-proc remove_clock_delay {name} {
-  set inst [$::block findInst $name]
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-
 # Leaf drivers that lie on the clock path of each leaf driver: an upper buffer of the register
 # trees that also drives registers directly is a leaf driver, and so are the leaves below it.
 proc clock_leaf_ancestors {drivers} {
@@ -164,52 +125,7 @@ proc clock_leaf_chains {means ancestors below target step max_buffers} {
 # target is the lowest that leaves the registers within goal ns of their mean, since every cell
 # adds insertion delay, or else the one that leaves the smallest deviation. The stage times the
 # result again once the new cells are placed and their nets routed.
-#
-# With trim set, a leaf whose registers lie more than goal ns after the mean first loses cells of
-# the chain directly ahead of it, one for each step ns of the excess, rounded up, as far as the
-# chain goes. The balance stage judges on global route estimates, which can take a leaf for early
-# that routing then makes late: in r32 bank 0 slice 3's far input registers got a chain cell at
-# global route, read 0.483 ns after the mean on the route stage's extraction, and no later balance
-# could make them earlier. Returns the deviation before any change and the one planned, the cells
-# added and the cells removed.
-proc balance_clock_leaves {corner buffer_cell step max_buffers goal {trim 0}} {
-  set removed 0
-  if {$trim} {
-    # New cells take numbers above every existing one, so that none takes the name of a removed
-    # cell: the routed repair tells its new cells from unchanged ones by name and master.
-    foreach inst [$::block getInsts] {
-      if {[regexp {^clkbuf_balance_(\d+)$} [$inst getName] -> number]} {
-        set ::clock_balance_count [expr {max($::clock_balance_count, $number + 1)}]
-      }
-    }
-    set drivers [clock_leaf_drivers]
-    set means [clock_leaf_means $drivers $corner]
-    set all {}
-    dict for {driver pins} $drivers {
-      lappend all {*}[clock_pin_arrivals $pins $corner]
-    }
-    set centre [mean $all]
-    set first_deviation [expr {max([tcl::mathfunc::max {*}$all] - $centre, $centre - [tcl::mathfunc::min {*}$all])}]
-    set late {}
-    dict for {driver mean} $means {
-      set excess [expr {$mean - $centre - $goal}]
-      if {$excess > 0} {
-        set chain [clock_leaf_chain $driver]
-        set count [expr {min([llength $chain], int(ceil($excess / $step)))}]
-        if {$count > 0} {
-          lappend late $driver [lrange $chain 0 [expr {$count - 1}]]
-        }
-      }
-    }
-    foreach {driver cells} $late {
-      foreach cell $cells {
-        remove_clock_delay $cell
-        incr removed
-      }
-    }
-    puts [format "clock balance: %d chain cells removed ahead of %d leaves over %.2f ns after the mean at %s" \
-      $removed [expr {[llength $late] / 2}] $goal $corner]
-  }
+proc balance_clock_leaves {corner buffer_cell step max_buffers goal} {
   set drivers [clock_leaf_drivers]
   set ancestors [clock_leaf_ancestors $drivers]
   set below [dict map {driver pins} $drivers {list}]
@@ -238,7 +154,7 @@ proc balance_clock_leaves {corner buffer_cell step max_buffers goal {trim 0}} {
   if {$deviation_before <= $goal} {
     puts [format "clock balance: largest deviation from the mean %.3f ns at %s, within %.2f ns, no buffer added" \
       $deviation_before $corner $goal]
-    return [list [expr {$trim ? $first_deviation : $deviation_before}] $deviation_before 0 $removed]
+    return [list $deviation_before $deviation_before 0]
   }
   for {set target [expr {$centre - 0.4}]} {$target <= $centre + 0.4} {set target [expr {$target + 0.01}]} {
     lassign [clock_leaf_chains $means $ancestors $below $target $step $max_buffers] counts shifts
@@ -268,7 +184,7 @@ proc balance_clock_leaves {corner buffer_cell step max_buffers goal {trim 0}} {
     $best_target $corner $leaves [dict size $drivers] $added $buffer_cell]
   puts [format "clock balance: largest deviation from the mean %.3f ns before, %.3f ns planned" \
     $deviation_before $best_deviation]
-  return [list [expr {$trim ? $first_deviation : $deviation_before}] $best_deviation $added $removed]
+  return [list $deviation_before $best_deviation $added]
 }
 
 # Slew of the rising and falling clock edge at a pin at one corner, the larger of the two, in ns.

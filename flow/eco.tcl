@@ -174,10 +174,10 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   }
 
   # The leaves are balanced again on the extraction, which differs from the global route
-  # estimate, and a leaf that routing made late first loses cells of the chain ahead of it.
+  # estimate.
   set balance_line [format \
-    "Clock leaf balance: deviation from the mean %.3f ns before, %.3f ns planned, %d buffers added, %d chain cells of late leaves removed" \
-    {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22 1]]
+    "Clock leaf balance: deviation from the mean %.3f ns before, %.3f ns planned, %d buffers" \
+    {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22]]
 
   # Hold buffers are kept off paths with less than 0.2 ns of setup slack while any other fix
   # exists. New cells are sized on placement estimates (EST-0027), so slew, capacitance and
