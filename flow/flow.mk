@@ -247,8 +247,10 @@ $(ECO_CHECK): $(ECO_DB) $(ECO_SPEF_FILES) $(call stamp,eco_check,flow/config.mk 
 # Each round reads the extraction of the one before, the first that of the repair stage, repairs
 # what still fails there at any corner, and routes the changed nets again. A round whose input has
 # no miss passes it on unchanged. The last round's report times it on its own extraction and
-# says what is left.
-CLOSE_ROUNDS = 1 2 3
+# says what is left. A round's new routes can make misses of their own: r32's third round mended
+# its input's two capacitance misses and left a new one of 0.40 pF against 0.29 (and four slew
+# misses), which sign-off failed; a fourth round on it left none (trial r33).
+CLOSE_ROUNDS = 1 2 3 4
 CLOSE_LAST = $(FLOW_BUILD)/close$(lastword $(CLOSE_ROUNDS))
 CLOSE_SETUP_MARGIN = 0.1
 close_input = $(if $(filter 1,$(1)),$(ECO_SPEF),$(FLOW_BUILD)/close$(word $(1),0 $(CLOSE_ROUNDS)))
