@@ -10,16 +10,16 @@ come from run r07 of the base revision unless a row says otherwise. Pins, outlin
 scan chains are the same in every routed run since r05, and the clock, IR and power figures are
 from r19, the release build that both revisions of release 1.1 are made from.
 
-The base revision of release 1.1 is signed off (SIGNOFF PASS in r19). Its clock arrivals spread
-0.340 ns from the mean at the slow corner against the specification's 0.3 ns, which the sign-off
-command does not judge and the project's own clock check fails. Its views were written in the
-release run r19. The ECO revision's status is given in the README. The RTL has since changed in
-the egress credit count only (specification section Egress). Its build, r29 for the base and e07
-for the ECO revision, is signed off (SIGNOFF PASS on both); its clock arrivals spread 0.506 ns
-from the mean at the slow corner, which the own clock check fails. The ports, registers and port
-budgets below are unchanged by it. That build has the same outline and chains, but its bank rows
-start 0.48 um further west, and its pin positions were not compared with the table below. The
-clock, IR and power figures below are release 1.1's; r29's are in the README.
+Release 1.2 (r29 for the base, e07 for the ECO revision) is signed off (SIGNOFF PASS on both);
+its register clock arrivals spread 0.506 ns from the mean at the slow corner against the
+specification's 0.3 ns, which the sign-off command does not judge and the project's own clock
+check fails. Its RTL differs from release 1.1's (r19, e04) in the egress credit count only
+(specification section Egress); the ports, registers and port budgets below are unchanged by it.
+Its build has the same outline and chains as r19, but its bank rows start 0.48 um further west,
+and its pin positions were not compared with the table below. The present flow's last build, r32
+and e08, brings the arrivals to 0.343 ns at slow, but its base failed sign-off's electrical check
+and it is not a release (README). The clock, IR and power figures below are release 1.1's; those
+of r29 and r32 are in the README.
 
 Outline and pins
 ================

@@ -474,8 +474,9 @@ The testbench's workload run prints two figures.
 
 The bench measured the figures below on the RTL. Sign-off's gate-level workload runs gave
 fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of the
-base (r29), and the same on the final netlist of the ECO revision (e07), as the project's own
-netlist figures check reads them. Release 1.1's netlists (r19, e04) gave the same figures.
+base (r32), and the same on the final netlist of the ECO revision (e08), as the project's own
+netlist figures check reads them. The netlists of releases 1.1 (r19, e04) and 1.2 (r29, e07) gave
+the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -598,7 +599,7 @@ The chain count follows from the flop count. Fifteen chains of 700 hold 10,500 c
 * At INGRESS_DEPTH 4 the netlist has 11,405 clk_core flops, which needs 761 a chain (r02).
 * Each step of INGRESS_DEPTH moves 4 x 147 = 588 flops, so depth 3 would still have about 10,800.
 * At depth 2 the netlist has 10,197 clk_core flops, and the longest chain holds 680 (r03). The
-  frozen RTL has 10,218, in chains of 681 and 682 (r29, as in r05).
+  frozen RTL has 10,218, in chains of 681 and 682 (r32, as in r05).
 * The clk_cfg chain holds 92 flops (r03).
 
 The chain cap therefore fixes INGRESS_DEPTH at 2.
@@ -619,7 +620,7 @@ of cells, so the core is (0.9 + 4.227) / 0.56 = 9.15 mm2, or 3.71 by 2.47 mm at 
 The trial placement at INGRESS_DEPTH 2 (r03) has 0.927 mm2 of cells and a core of 3715.20 by
 2475.90 um. That is 56.02% by the definition above, and 56.95% after placement. These are the
 trial's figures. The outline is fixed from the measured cell area at RTL freeze (section RTL
-freeze). The frozen RTL enters placement with 0.932 mm2 of cells (r29), and the core is
+freeze). The frozen RTL enters placement with 0.932 mm2 of cells (r32), and the core is
 3717.12 by 2479.68 um (die 3737.28 by 2502.36 um), 55.97% by the definition above. This outline
 is the one to join the sign-off limits.
 
@@ -769,18 +770,25 @@ is therefore built by region.
   root make it arrive about 0.85 ns before the mean register at the slow corner.
 * clk_cfg's tree is delayed at its root to the mean clk_core register at the slow corner, because
   paths between the clocks are timed as synchronous.
-* After the tree, the leaves are balanced on global route parasitics (stage ``balance``). A leaf
-  driver whose registers arrive early gets a chain of up to eight sg13g2_buf_2 ahead of it, about
-  0.14 ns each at the slow corner, to the lowest target that leaves the registers within 0.22 ns
-  of their mean. The routed repair balances the leaves once more on the extraction.
-* The routed repair then gives registers far from their leaf driver a clock buffer of their own.
-  A leaf net's register clock pins are grouped by place (pins within 200 um of each other share a
-  group), and a group with a pin more than 300 um from the driver, or over 135 ps at the typical
-  corner, gets a buffer at its register nearest the group's centre. The tree builder legalizes
-  the egress FIFO's leaf buffers into the lower channel, up to 1 mm from their registers in the
-  east strip, and two such nets, routed again by the repair, reached 180 ps at typical against
-  sign-off's 150 ps (r27). The buffers come one stage after the balance, so their registers are
-  the latest (up to 0.506 ns from the mean at slow in r29).
+* At the end of the tree stage, registers far from their leaf driver get a driver near them. A
+  leaf net's register clock pins are grouped by place (pins within 200 um of each other share a
+  group), and a group with a pin more than 300 um from the driver is far. Where one far group
+  holds all of the net's registers and the driver is a buffer, the buffer is moved to them;
+  otherwise the group gets an sg13g2_buf_16 at its register nearest the group's centre. The
+  placement of the crowded east strip can leave a leaf buffer up to 1 mm from its registers,
+  which would break sign-off's clock pin slew limit once routed.
+* The leaves are then balanced on global route parasitics (stage ``balance``). A leaf driver whose
+  registers arrive early gets a chain of up to eight sg13g2_buf_2 ahead of it, about 0.14 ns each
+  at the slow corner, to the lowest target that leaves the registers within 0.22 ns of their
+  mean. A chain ahead of a driver delays every leaf driver below it as well (an upper buffer that
+  also drives registers directly, or a leaf buffer whose far registers got a buffer of their
+  own), so chains are chosen from the top down, each counts the chains above it, and none is
+  longer than the shortest that a leaf below it wants.
+* The routed repair groups the register clock pins again on its extraction and gives far groups,
+  and groups with a pin over 135 ps at the typical corner, a driver near them in the same way,
+  and then balances the leaves once more. The new nets have no extraction in that session until
+  the stage routes them, so the balance counts them short; the tree stage's grouping leaves it
+  little to do.
 * Register arrivals of each clock are held within 0.3 ns of their mean at each corner, the margin
   that the sign-off limits give to the registers on port paths. The project's own clock check
   reads the routed design against it.
@@ -809,7 +817,8 @@ chains of their own. Balancing only adds delay, so the routed repair cannot pull
 gave those registers a leaf buffer of their own. It removed the late group (12 registers over
 0.25 ns after the routed repair, against 156), but the four left over 0.3 ns sit below a clock
 slew buffer of the routed repair, and setup after the repair was 0.29 ns worse than r09's at 52
-endpoints. The change was therefore not taken into the flow. clk_cfg keeps
+endpoints. The change was therefore not taken into the flow; the balance now counts such chains
+for the leaves below them instead (bullets above). clk_cfg keeps
 the alignment of the tree stage and arrives about 0.47 ns before the clk_core mean at slow in r09;
 the paths between the clocks meet.
 
@@ -1089,7 +1098,7 @@ own extraction, made after its incremental route (``make eco-check``): for a tre
 clk_core register more than 0.27 ns from the mean at slow, typical or fast stops the flow there.
 The 30 ps under the 0.3 ns limit cover the closing stage's incremental routes. The first tree's
 flow does not wait for the check and is never stopped by it, since its registers lie up to
-0.506 ns from the mean (r29). The check's report gives the root arrivals, the register deviation at three corners, the clock tree
+0.343 ns from the mean at slow (r32). The check's report gives the root arrivals, the register deviation at three corners, the clock tree
 pin slew by kind, and the worst setup slack at slow and hold slack at fast between regions
 (launch and capture registers below different roots) beside those within one region. Paths from
 or to macros, ports and clk_cfg registers are in neither column.
@@ -1098,9 +1107,9 @@ For the second tree the stage's own clock slew repair covers every clock tree pi
 trunk, upper, group driver and leaf buffer inputs, gate CLK pins and register clock pins): a pin
 over 135 ps gets its driver one size larger, up to sg13g2_buf_16, and no level is added (row D18).
 A pin whose driver is already sg13g2_buf_16, or is the dont_touch macro branch, is left and listed
-in the stage's clock slew report. The first tree's repair gives registers far from their leaf
-driver, or over 135 ps at typical, a buffer of their own by groups, as section Clock tree
-says.
+in the stage's clock slew report. The first tree's repair gives groups of registers far from their leaf
+driver, or over 135 ps at typical, a driver near them ahead of its leaf balance, as section Clock
+tree says.
 
 Carried trial
 ~~~~~~~~~~~~~
@@ -1268,7 +1277,7 @@ Closing stage
 
 The routed repair sizes its new cells on estimates, and some of its buffers were then routed
 longer than it assumed. In r09 they left 14 slew and 22 capacitance pins over their limits, which
-the repair never saw. The base flow therefore ends with a closing stage of up to three rounds on
+the repair never saw. The base flow therefore ends with a closing stage of up to four rounds on
 the routed database, ahead of fill. Each round reads the extraction of the round before, one
 session per corner, and lists every miss there. A round whose input has none passes the database
 on unchanged. Otherwise it repairs and reroutes the changed nets as an ECO round does (section
@@ -1291,6 +1300,12 @@ mended with one buffer. The third round found no miss (setup +0.108 ns at slow, 
 fast) and passed the database on. The release run r15 repeated this at 8 threads with the same
 figures. Sign-off then failed one repair buffer (``u_egress/place16838``) at 300.2 fF against its
 300 fF limit, which the stage had passed (section Electrical margin).
+
+A round's new routes can make misses of their own. In r32 the third round mended its input's two
+capacitance misses (0.42 and 0.39 pF, at the repair buffers ``wire26456`` and ``wire26459``), and
+its own routes left ``wire26460`` at 0.40 pF against the flow's 0.29 pF, with slew misses on its
+loads, which sign-off failed. A fourth round on that database (trial r33) resized one cell and left no miss, so
+the stage has four rounds.
 
 Electrical margin
 -----------------

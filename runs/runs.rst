@@ -394,6 +394,72 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 60,640
      - 1,262,565
      - SIGNOFF PASS, 30 checks; 0.91% of cells changed; frozen check passes
+   * - r30
+     - 2
+     - global route (grt), r27's placement (r29's too) with far registers given a driver at the tree stage (b82b0e5), 12 threads; slack of the global route stage
+     - +0.009
+     - 0.000
+     - +0.013 (fast)
+     - 0
+     - not run
+     - 55,582
+     - 1,198,277
+     - no register over 300 um from its leaf driver (111 leaf buffers moved, 63 groups buffered), but registers up to 0.367 ns after the mean below two nested balance chains, where the balance planned 0.219 ns
+   * - r31
+     - 2
+     - global route (grt), r30's tree with the balance counting chains above each leaf (c7dd51d), 12 threads; slack of the global route stage
+     - -0.024
+     - -0.024
+     - +0.031 (fast)
+     - 0
+     - not run
+     - 56,422
+     - 1,207,784
+     - registers within 0.207 ns of the mean at slow (spread 0.413 ns, r29 0.466 ns), for 2,093 balance buffers; the build follows
+   * - r32
+     - 2
+     - GDS and sign-off, one ``make signoff THREADS=12`` from a clean checkout of c7dd51d into an empty folder
+     - +0.104
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 61,144
+     - 1,261,110
+     - SIGNOFF FAIL on electrical only (one repair buffer at 397 fF against 300, three pins at 2.538 ns against 2.507, left by the last closing round); registers up to 0.343 ns from their mean at slow, 0.205 at typical
+   * - e08
+     - 2
+     - 107 MHz ECO revision of r32, four rounds (two changed anything), 12 threads
+     - +0.100 (at 9.346 ns)
+     - 0.000
+     - +0.096 (fast)
+     - 0
+     - 0 router violations
+     - 61,481
+     - 1,267,079
+     - SIGNOFF PASS, 30 checks; 0.80% of cells changed; frozen check passes; registers up to 0.342 ns from their mean at slow (own clock check fails)
+   * - r33
+     - 2
+     - fourth closing round on r32's close3 database, 4 threads
+     - +0.104
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 61,144
+     - not run
+     - no slew, capacitance or fanout miss left on its extraction (one cell resized, two nets rerouted); the closing stage gets four rounds
+   * - r34
+     - 2
+     - routed repair of r32's route stage with the balance taking chain cells out ahead of late leaves (88e121e), 6 threads
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router violations
+     - not run
+     - not run
+     - 89 chain cells removed and 1,211 added (r32 2,891), but registers up to 0.354 ns from their mean at slow on the stage's extraction against r32's 0.344; reverted
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -402,5 +468,6 @@ where sign-off scales the capacitance by 1.12 at the slow corner, so r06 lists b
 the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
-beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off run of each revision, as
-``signoff run signoff/NAME.toml --record`` writes them (r29 for the base, e07 for the revision).
+beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off runs that passed, as
+``signoff run signoff/NAME.toml --record`` writes them (r29 for the base, e07 for the revision);
+r32's recorded run failed and its figures are in its record.

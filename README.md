@@ -7,89 +7,62 @@ When every member page of a stripe has arrived, the slot's 256 parity beats leav
 AXI4-Stream egress port. Firmware opens, frees and aborts slots over a 32-bit AXI4-Lite port. The
 block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a timing ECO to 107 MHz.
 
-![Routed layout, run r29](runs/r29_final.png)
+![Routed layout, run r32](runs/r32_final.png)
 
-Release 1.1 is commit 8cd7aa3, built by one `make signoff THREADS=8` from a clean checkout into an
-empty build folder (run r19 for the base, e04 for the ECO revision), followed by the two halves of
-`make release`, each once its revision's recorded run had ended. No step was done by hand.
+Release 1.2 is the signed-off release: commit 0ad5958 with runs r29 for the base and e07 for the
+ECO revision, both `SIGNOFF PASS` (29 and 30 checks, and 30 and 31 under the release bars). It was
+built in steps in one build folder, and its register clock arrivals lie up to 0.506 ns from their
+mean at the slow corner against the specification's 0.3 ns. Release 1.1 is commit 8cd7aa3 (runs
+r19 and e04, one `make signoff` from a clean checkout, 0.340 ns at slow). Release 1.2 changed the
+egress credit count in the RTL (specification section Egress); the RTL has not changed since. No
+functional ECO or metal-change script has been written for any release, since each RTL change was
+taken by building the base again from the RTL.
 
-Since release 1.1 the RTL has changed. The egress credit counts the reads that the sequencer
-issued instead of the credits it gave (commits 41d70d9 and 10d2315, specification section
-Egress), which mends a cycle with egr_tready high and no beat in a flush that follows another
-after a single stall. Its build needed four flow changes, found in runs r24 to r28 and in the
-builds themselves: the tree stage moves a clock gate that lies more than 600 um from the centre
-of its registers' bounding box to that centre (de68e6d, then 8bf899c), global route keeps
-Metal4's full capacity (20c4694) and routes the design again whole after its repairs (6e508ca),
-and the routed repair gives every group of registers that lies more than 300 um from its leaf
-driver a clock buffer of its own (274951c, then 4d8a4be). The other commits since 8cd7aa3 hold
-run records and documents, the second clock tree behind `CLOCK_TREE=second`, the routed repair's
-check and the rounds' trunk reroute for that tree, and report scripts. The credit change was
-taken by building the base again from the RTL, so no functional ECO or metal-change script was
-written for it.
+The clock tree has changed since release 1.2. Registers far from their leaf clock driver now get a
+driver near them at the end of the tree stage, ahead of both leaf balances, where release 1.2's
+routed repair gave them a buffer after its balance (b82b0e5), and the leaf balance counts a chain
+ahead of an upper leaf driver for the leaves below it (c7dd51d). At c7dd51d one `make signoff
+THREADS=12` from a clean checkout into an empty build folder built r32 and e08 (record r32). The
+register arrivals came to 0.343 ns from their mean at slow, 0.205 ns at typical and 0.169 ns at fast
+(r29: 0.506, 0.347 and 0.267 ns), but the base failed sign-off's electrical check on the closing
+stage's last misses (one repair buffer at 397 fF against 300 fF, three pins slewing 2.538 ns against
+2.507 ns) and passed every other check, and the ECO revision read `SIGNOFF PASS` with 30 checks. So
+r32 is not a release, and its release bars were not run. The closing stage now has a fourth round
+(2d2929c): on r32's databases it left no miss (trial r33). Taking the balance's chain cells out
+ahead of leaves that routing made late (trial r34) left the registers 0.354 ns from the mean, and
+was reverted. A clean build at the present commit has not been run.
 
-That build is r29 for the base and e07 for its ECO revision, both signed off: `SIGNOFF PASS`
-with 29 checks passed on the base at 103 MHz (setup +0.124 ns, hold +0.051 ns) and 30 on the
-revision at 107 MHz (setup +0.142 ns, hold +0.100 ns, 0.91% of cells changed, frozen check
-passed). It was made by `make signoff THREADS=12` in one build folder, started from a clean
-checkout at de68e6d into an empty folder and run again at each flow fix, so that make rebuilt
-only the stages whose inputs' content had changed: synthesis to the route stage last ran at
-8bf899c (r27); the routed repair, the closing rounds, the GDS and the revision's first two rounds
-at 4d8a4be; the revision's last two rounds and GDS, the sign-off runs, the own checks and the
-views at 0ad5958, which only removed two pending rows. No whole build of 0ad5958 from an empty
-folder has been run. Release 1.2 is commit 0ad5958 with this build, followed by the two halves of
-`make release`, each once its revision's recorded run had ended: the base reads SIGNOFF PASS with
-30 checks passed under the release bars (record 20 of 20), the ECO revision SIGNOFF PASS with 31
-(record 22 of 22). The hand-off views of both revisions were written by the build. Every own
-check passes on both revisions but one: the register clock arrivals lie up to 0.506 ns from
-their mean at the slow corner (0.507 ns on the revision) against the specification's 0.3 ns
-(record r29). r27 and e06, the first build of this RTL, failed sign-off's clock check on twelve
-egress FIFO register clock pins at 179 ps against 150 ps; r29 reads 87 ps at most.
-
-Both revisions of release 1.1 are signed off. The base revision, `corvus_rpe` at 103 MHz, reads SIGNOFF PASS
-with 29 checks passed, and 30 under the release bars (record 20 of 20). The ECO revision,
-`corvus_rpe_eco` at 107 MHz, reads SIGNOFF PASS with 30 checks passed, and 31 under the release
-bars (record 22 of 22). Every own check passes on both but one: the register clock arrivals lie
-up to 0.340 ns from their mean at the slow corner against the specification's 0.3 ns, on both
-revisions, since the revision keeps the base's tree. The second clock tree of the plan met that
-limit in trial r16, but failed 75 endpoints at 9.346 ns against the first tree's 48, so release
-1.1 keeps the first tree. The second tree was then reworked as the plan's section on its trial
-sets out (leaf groups, enable trees built with the gate copies, a trunk matched by direction) and
-taken through global route (r20) and two routed trials (r21, r22). Both stopped at the routed
-repair, because the region roots lay 0.209 and 0.153 ns apart after routing, more than the root
-trim may mend. Under the plan's later rule, which judges the registers instead of the roots, r22
-was carried on as r23 through the closing stage, GDS and the ECO rounds (e05). r23 meets the
-arrival limit (0.208 ns at slow, own clock check passing), with 1,182 hold buffers, 53,392 cells
-and 20.93 mW in the clock network against r19's 3,406, 61,827 and 61.16 mW, but its setup at
-9.709 ns fails by 0.635 ns at the crossbar's bank 1 clock gate, so the tree is not taken and the
-first tree stays. Its ECO
-revision e05 closed 9.346 ns with 165 cells changed and passes sign-off's timing, electrical,
-clocks, power and frozen checks, which points at the closing stage's repair, whose blind spot on
-these paths is not yet explained (record r23). The base's size (60,258 cells in r29 against
-about 31,000) and the ECO margin of 0.4 ns are also open. Each open item stands in
-`signoff/pending` with its figure and run.
+The second clock tree of the plan, behind `CLOCK_TREE=second`, met the arrival limit in its
+trials but is not used: in r16 it failed 75 endpoints at 9.346 ns against the first tree's 48,
+and in r23, carried on to the ECO rounds (e05) under the plan's later rule, its setup at 9.709 ns
+failed by 0.635 ns at the crossbar's bank 1 clock gate, where the closing stage's repair has a
+blind spot that is not yet explained (record r23). The base's size (61,144 cells in r32 against
+about 31,000), the ECO margin of 0.4 ns and the register arrivals at slow are open. Each open item
+stands in `signoff/pending` with its figure and run.
 
 ## Targets and results
 
-The present RTL's build: base revision r29 and ECO revision e07, both signed off. Release 1.1's
-signed-off figures (r19, e04) are in the last column where they differ.
+The present flow's last build: base revision r32 and ECO revision e08, made by one clean `make
+signoff` at c7dd51d; the base failed sign-off's electrical check, the ECO revision passed. The
+last column gives release 1.2's signed-off figures (r29, e07) where they differ.
 
-| target | specification | base revision, 103 MHz (r29) | ECO revision, 107 MHz (e07) | release 1.1 (r19, e04) |
+| target | specification | base revision, 103 MHz (r32) | ECO revision, 107 MHz (e08) | release 1.2 (r29, e07) |
 |---|---|---|---|---|
-| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.124 ns (sign-off, func, slow); shift met | setup +0.142 ns (sign-off, func, slow, at 9.346 ns); shift met | +0.100 ns, +0.115 ns |
-| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.051 ns (fast) | met in both modes at every corner, worst +0.100 ns (fast) | +0.052 ns, +0.100 ns |
-| setup margin for the ECO | 0.4 ns | not reached: 39 endpoints fail at 9.346 ns, worst -0.239 ns (`make endpoint-slack`) | | 43 endpoints, worst -0.263 ns |
-| changed instances | at most 3% of the base's standard cells | | 0.91% of the base's cells (549) in sign-off's count; 551 in the rounds' count (382 added, 118 resized, 51 moved) of 1,807 allowed (3% of 60,258) | 683 (1.10%) |
+| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.104 ns (sign-off, func, slow); shift met | setup +0.100 ns (sign-off, func, slow, at 9.346 ns); shift met | +0.124 ns, +0.142 ns |
+| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | met in both modes at every corner, worst +0.096 ns (fast) | +0.051 ns, +0.100 ns |
+| setup margin for the ECO | 0.4 ns | not reached: 67 endpoints fail at 9.346 ns, worst -0.259 ns (endpoint slack script) | | 39 endpoints, worst -0.239 ns |
+| changed instances | at most 3% of the base's standard cells | | 0.80% of the base's cells (492) in sign-off's count; 493 in the rounds' count (337 added, 99 resized, 57 moved) of 1,834 allowed (3% of 61,144) | 549 (0.91%) |
 | sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | 3.847 to 3.873 on the final netlist | same |
 | egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | 1.000 on the final netlist | same |
 | ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | same RTL | same |
 | last member written to first egress beat | at most 6 cycles | 5 (own latency check) | same RTL | same |
-| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.97% | frozen | 55.96% |
-| size | about 31,000 placed cells | 60,258 routed standard cells | 60,640 standard cells | 61,827, 62,347 |
+| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.97% | frozen | same |
+| size | about 31,000 placed cells | 61,144 routed standard cells | 61,481 standard cells | 60,258, 60,640 |
 | scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | the base's chains; every chain shifts on the final netlist | same |
-| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | not met: up to 0.506 ns from the mean at slow and 0.347 ns at typical; macro branch 1.27 ns early | frozen; up to 0.507 ns from the mean at slow and 0.348 ns at typical | 0.340 ns, 1.18 ns |
-| clock pin slew | at most 150 ps at typical (sign-off) | met, 87 ps at most of 10,310 register clock pins | met, 87 ps (frozen tree) | met, 124 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | met at every corner in both modes | same |
-| static IR drop | at most 3% per rail | 0.17% (2.08 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 244.4 mW on the workload, 58.2 mW of it in the clock network | 0.18% (2.16 mV) on VDD, 0.13% on VSS; 254.1 mW on the workload at 9.346 ns, 60.5 mW of it in the clock network | 0.14%, 247.6 mW, 61.2 mW in the clock network |
+| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | not met at slow: up to 0.343 ns from the mean at slow, 0.205 ns at typical, 0.169 ns at fast; macro branch 1.36 ns early | frozen; up to 0.342 ns at slow, 0.204 ns at typical | 0.506 ns at slow, 1.27 ns |
+| clock pin slew | at most 150 ps at typical (sign-off) | met, 87 ps at most of 10,310 register clock pins | met, 87 ps (frozen tree) | met, 87 ps |
+| slew, capacitance, fanout | Liberty and SDC limits | not met: one repair buffer at 397.2 fF against 300 fF at slow (355 and 313 fF at typical and fast), three pins slewing 2.538 ns against 2.507 ns at slow, in both modes | met at every corner in both modes | met |
+| static IR drop | at most 3% per rail | 0.16% (1.87 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 246.1 mW on the workload, 59.9 mW of it in the clock network | 0.16% (1.93 mV) on VDD, 0.13% on VSS; 255.9 mW on the workload at 9.346 ns, 62.2 mW of it in the clock network | 0.17%, 244.4 mW, 58.2 mW in the clock network |
 | DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | pass (as for the base); LVS pass | same |
 | equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | pass; frozen check pass | same |
 | mutants, coverage | sign-off's bars | pass (30 of 30 and 20 of 20; 100% of lines, 98.75% of branches) | same RTL | same |
@@ -107,18 +80,18 @@ revision's power grid on the layers that signal wires share. These scripts do, a
 runs them after each sign-off run (`make own-checks`, `make own-checks-eco`). Each fails on the
 bad inputs in `tests/cases` (`make own-checks-bad`).
 
-| check | what it reads | base revision (r29) | ECO revision (e07) |
+| check | what it reads | base revision (r32) | ECO revision (e08) |
 |---|---|---|---|
 | scan shift through all 16 chains, traced from the netlist | final netlist, Icarus | pass: 16 chains, longest 682 | pass: 16 chains, longest 682 |
 | no control output unknown after reset | RTL, Icarus, four-state | pass | same RTL |
 | ingress to parity written at most 8 cycles, last write to first egress beat at most 6 | RTL, directed bench | pass: 8 and 5 at worst | same RTL |
 | fold_rate and egress_rate on the synthesized and final netlists | the sign-off command's gate-level workload runs | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both |
 | starting utilization by the specification's definition | placed database | pass: 55.97% | same placement |
-| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | fail: clk_core up to 0.506 ns from the mean at slow, 0.347 ns at typical; macro branch 1.27 ns early | fail: up to 0.507 ns from the mean at slow, 0.348 ns at typical (frozen tree) |
+| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | fail: clk_core up to 0.343 ns from the mean at slow (0.205 ns at typical, 0.169 ns at fast); macro branch 1.36 ns early | fail: up to 0.342 ns from the mean at slow, 0.204 ns at typical (frozen tree) |
 | no TopMetal2 shape (TM2.bR if one is drawn) | GDS | pass: none drawn | pass: none drawn |
 | supply wiring equal to the base's on every layer | both final databases | | pass: equal on 8 layers |
 
-Release 1.1's own checks (r19, e04) passed but for the clock check, at 0.340 ns on both.
+Release 1.2's own checks (r29, e07) passed but for the clock check, at 0.506 and 0.507 ns at slow; release 1.1's (r19, e04) at 0.340 ns on both.
 
 The constraints set no slew limit on clock paths, so no clock slew script of our own is needed;
 the clock check fails if one is ever added.
@@ -150,7 +123,7 @@ models need Debian's `rumur`.
 | `make region-paths` | failing setup paths at slow and hold paths at fast between clock regions, with both region roots' arrivals and whether the miss is laid at the roots, at 9.346 ns unless `REGION_PERIOD_NS` says otherwise |
 | `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
-`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8, r27 and r29 with 12); results repeat at a fixed thread count. A stage is
+`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8, r27, r29 and r32 with 12); results repeat at a fixed thread count. A stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
