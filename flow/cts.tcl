@@ -130,52 +130,6 @@ detailed_placement
 # parasitics yet to judge slew by, and the routed repair judges it.
 lassign [split_far_clock_groups 200 300 "" 0 $::env(CTS_ROOT_BUF)] split_groups split_moves split_pins
 puts "cts: far register groups: $split_groups given a buffer, $split_moves leaf drivers moved, $split_pins register clock pins"
-
-# CLOCK GATES BESIDE THEIR SUBTREES
-# A clock gate's single drive makes a long output wire slow, and the global route estimate reads
-# such a wire short, so that the balance plans on arrivals that routing makes later: in r32 the
-# gates took 0.19 to 0.71 ns from CLK to GCLK at slow, in step with output nets of up to 565 um,
-# and bank 0 slice 3's input gate read 0.666 ns routed against 0.436 ns estimated. Once the tree
-# is built, a gate whose output reaches more than 200 um is moved to the load nearest its loads'
-# centre, and its clock input and enable wires take the distance.
-set gate_moves 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$output getAvgXY] found gate_x gate_y
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output && [$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y]
-    }
-  }
-  if {![llength $loads]} {
-    continue
-  }
-  set reach [tcl::mathfunc::max {*}[lmap load $loads {
-    expr {abs([lindex $load 0] - $gate_x) + abs([lindex $load 1] - $gate_y)}
-  }]]
-  if {$reach <= 200 * $dbu} {
-    continue
-  }
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-  set place [lindex [lsort -integer -index 0 [lmap load $loads {
-    list [expr {abs([lindex $load 0] - $centre_x) + abs([lindex $load 1] - $centre_y)}] {*}$load
-  }]] 0]
-  $inst setLocation [lindex $place 1] [lindex $place 2]
-  $inst setPlacementStatus PLACED
-  incr gate_moves
-}
-puts "cts: $gate_moves clock gates moved beside their subtrees"
-
 detailed_placement
 check_placement -verbose
 
