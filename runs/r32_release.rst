@@ -213,9 +213,14 @@ with the length of their output net: under 20 um for the fastest, 500 to 565 um 
 slowest (six context table entry gates and bank 0 slice 3's input gate). The gate's single drive
 makes that wire slow, and the global route estimate reads it short (0.436 against 0.666 ns for
 bank 0 slice 3's input gate), so the balance stage plans on arrivals that routing makes later.
-Placing each gate beside the first buffer of its subtree once the tree is built, with the enable
-wire taking the distance, is the next thing to try; the enable paths are among the worst setup
-paths, so it has to be judged after routing. Not tried.
+Trial r35 (d04aaa4, from r32's placement, 8 threads) moved each gate whose output reached more
+than 200 um to the load nearest its loads' centre once the tree was built, so that its clock input
+and enable wires took the distance: 75 gates moved, the tree stage read the registers spread
+0.976 ns at slow (r32 0.534 ns), the balance added 3,999 buffers (r32 2,093) to plan 0.216 ns, and
+the global route stage stopped: its repair met the moved gates' enables at -0.890 ns (a context
+table entry gate) and the route overflowed (GRT-0229). It was reverted (6a37b38). The enable
+paths are among the worst setup paths, so a gate can only move as far as its enable allows; a
+buffer beside each slow gate, driving its output net, is the other way, and was not tried.
 
 ECO revision (e08)
 ------------------

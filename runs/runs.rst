@@ -460,6 +460,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - not run
      - not run
      - 89 chain cells removed and 1,211 added (r32 2,891), but registers up to 0.354 ns from their mean at slow on the stage's extraction against r32's 0.344; reverted
+   * - r35
+     - 2
+     - global route (grt), r32's placement with clock gates moved beside their subtrees after the tree (d04aaa4), 8 threads; stopped
+     - -0.890 (repair at global route)
+     - not run
+     - not run
+     - overflow (GRT-0229)
+     - not run
+     - not run
+     - not run
+     - 75 gates moved; registers spread 0.976 ns at the tree stage and 3,999 balance buffers; the moved gates' enables failed and the route overflowed; reverted
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
