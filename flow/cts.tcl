@@ -130,39 +130,6 @@ detailed_placement
 # parasitics yet to judge slew by, and the routed repair judges it.
 lassign [split_far_clock_groups 200 300 "" 0 $::env(CTS_ROOT_BUF)] split_groups split_moves split_pins
 puts "cts: far register groups: $split_groups given a buffer, $split_moves leaf drivers moved, $split_pins register clock pins"
-
-# CLOCK GATE DRIVERS
-# A clock gate's single drive makes a long output wire slow, and the global route estimate reads
-# such a wire short. Once the tree is built, a gate whose output reaches more than 200 um gets an
-# sg13g2_buf_16 beside it that drives the net in its place.
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  lassign [$output getAvgXY] found gate_x gate_y
-  set reach 0
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output && [$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
-    }
-  }
-  if {$reach <= 200 * $dbu} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net [get_nets [$net getName]] \
-    -buffer_name clkbuf_gate -net_name clknet_gate -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  incr gate_buffers
-}
-puts "cts: $gate_buffers clock gates given a buffer beside them"
-
 detailed_placement
 check_placement -verbose
 
