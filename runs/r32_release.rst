@@ -219,8 +219,15 @@ and enable wires took the distance: 75 gates moved, the tree stage read the regi
 0.976 ns at slow (r32 0.534 ns), the balance added 3,999 buffers (r32 2,093) to plan 0.216 ns, and
 the global route stage stopped: its repair met the moved gates' enables at -0.890 ns (a context
 table entry gate) and the route overflowed (GRT-0229). It was reverted (6a37b38). The enable
-paths are among the worst setup paths, so a gate can only move as far as its enable allows; a
-buffer beside each slow gate, driving its output net, is the other way, and was not tried.
+paths are among the worst setup paths, so a gate can only move as far as its enable allows.
+
+Trial r36 (c9350d9, from r32's placement, 12 threads) gave each gate whose output reached more
+than 200 um an sg13g2_buf_16 beside it, driving the net in its place: 75 gates buffered, setup at
+the tree stage +0.177 ns (r32 +0.173), the balance added 3,228 buffers (r32 2,093) to plan
+0.210 ns, and global route read the registers spread 0.515 ns at slow (r32 0.413 ns) and setup
+-2.242 ns, TNS -13.146 ns (r32 -0.024 ns), worst from bank 1's ``flush_valid`` to the egress
+output registers. It was stopped there and reverted (58466fb); why that data path lost 2.2 ns was
+not traced.
 
 ECO revision (e08)
 ------------------

@@ -471,6 +471,17 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - not run
      - not run
      - 75 gates moved; registers spread 0.976 ns at the tree stage and 3,999 balance buffers; the moved gates' enables failed and the route overflowed; reverted
+   * - r36
+     - 2
+     - global route (grt), r32's placement with an sg13g2_buf_16 beside each clock gate whose output reaches over 200 um (c9350d9), 12 threads; stopped
+     - -2.242
+     - -13.146
+     - +0.039 (fast)
+     - 0
+     - not run
+     - 57,613
+     - 1,221,541
+     - 75 gates buffered, 3,228 balance buffers; registers spread 0.515 ns at slow (r32 0.413) and setup failed from bank 1's flush_valid to the egress output registers; reverted
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and

@@ -29,9 +29,10 @@ stage's last misses (one repair buffer at 397 fF against 300 fF, three pins slew
 2.507 ns) and passed every other check, and the ECO revision read `SIGNOFF PASS` with 30 checks. So
 r32 is not a release, and its release bars were not run. The closing stage now has a fourth round
 (2d2929c): on r32's databases it left no miss (trial r33). Taking the balance's chain cells out
-ahead of leaves that routing made late (trial r34) left the registers 0.354 ns from the mean, and
-moving each clock gate beside its subtree after the tree (trial r35) failed the gates' enables at
-global route; both were reverted. A clean build at the present commit has not been run.
+ahead of leaves that routing made late (trial r34) left the registers 0.354 ns from the mean, moving
+each clock gate beside its subtree after the tree (trial r35) failed the gates' enables at global
+route, and a buffer beside each far-reaching gate (trial r36) lost 2.2 ns of setup there; all three
+were reverted. A clean build at the present commit has not been run.
 
 The second clock tree of the plan, behind `CLOCK_TREE=second`, met the arrival limit in its
 trials but is not used: in r16 it failed 75 endpoints at 9.346 ns against the first tree's 48,
