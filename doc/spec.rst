@@ -788,7 +788,13 @@ is therefore built by region.
   and groups with a pin over 135 ps at the typical corner, a driver near them in the same way,
   and then balances the leaves once more. The new nets have no extraction in that session until
   the stage routes them, so the balance counts them short; the tree stage's grouping leaves it
-  little to do.
+  little to do. Ahead of that balance, a far-group buffer whose registers arrive more than 0.22 ns
+  after the mean hands them to the nearest leaf driver behind the same clock gate that arrives at
+  least 0.05 ns earlier, within 300 um and 8 loads, and is removed with the chain cells that fed
+  only it; each chain cell directly ahead of a leaf driver whose registers arrive more than 0.22 ns
+  after the mean is made an sg13g2_buf_8. This balance may also put a chain after a driver that
+  has leaf drivers below it, driving the driver's own registers only, and it adds at most 3,000
+  cells, which the block's size limit leaves it.
 * Register arrivals of each clock are held within 0.3 ns of their mean at each corner, the margin
   that the sign-off limits give to the registers on port paths. The project's own clock check
   reads the routed design against it.

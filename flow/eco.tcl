@@ -118,6 +118,8 @@ set balance_line "Clock leaf balance not run, since nothing needed repair"
 set trim_line "Root trim not run, since nothing needed repair"
 set slew_line "Clock slew repair not run, since nothing needed repair"
 set split_line "Clock far register groups: none, since nothing needed repair"
+set late_line "Clock chain cells ahead of late leaves: none upsized, since nothing needed repair"
+set merge_line "Clock far-group buffers: none merged, since nothing needed repair"
 set trunk [llength [get_cells -quiet clock_trunk_*]]
 set roots_apart [expr {$trunk ? [root_spread] : 0.0}]
 if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 || $roots_apart > 0.05} {
@@ -174,10 +176,22 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   }
 
   # The leaves are balanced again on the extraction, which differs from the global route
-  # estimate.
+  # estimate: on r32's, bank 0 slice 3's input stage, behind a clock gate whose long output net
+  # the estimate had read 0.23 ns short, lay 0.40 to 0.48 ns after the mean, below chains that the
+  # global route balance had given it, and the latest registers hung on far-group buffers fed
+  # over 680 um. So far-group buffers that arrive late hand their registers to a nearby leaf of
+  # their gate (merge_late_leaves), the chain cells ahead of late leaves are upsized
+  # (upsize_late_chains), and the balance may then put chains after drivers that have late
+  # leaves below them, adding at most 3,000 cells (the size limit, balance_clock_leaves). On r32's
+  # routed database (trial r38) this stage's own extraction read the registers 0.293 ns from the
+  # mean at slow, where r32's read 0.344 ns.
+  set merge_line [format "Clock far-group buffers over 0.22 ns after the mean at slow merged into a leaf of their gate: %d, %d clock pins moved, %d cells removed" \
+    {*}[merge_late_leaves slow 0.22 300 8]]
+  set late_line [format "Clock chain cells ahead of leaves over 0.22 ns after the mean at slow upsized to sg13g2_buf_8: %d" \
+    [upsize_late_chains slow 0.22 sg13g2_buf_8]]
   set balance_line [format \
     "Clock leaf balance: deviation from the mean %.3f ns before, %.3f ns planned, %d buffers" \
-    {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22]]
+    {*}[balance_clock_leaves slow sg13g2_buf_2 0.139 8 0.22 1 3000]]
 
   # Hold buffers are kept off paths with less than 0.2 ns of setup slack while any other fix
   # exists. New cells are sized on placement estimates (EST-0027), so slew, capacitance and
@@ -252,6 +266,8 @@ if {$trunk} {
 if {!$trunk} {
   puts $report $split_line
 }
+puts $report $merge_line
+puts $report $late_line
 puts $report $balance_line
 puts $report "Nets rerouted [llength $changed]"
 puts $report "Router violations $violations"
