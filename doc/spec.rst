@@ -1792,7 +1792,8 @@ through these steps:
   locked.
 * It removes the wires of each net whose pins changed, then runs the incremental global route, the
   detailed route and up to three passes of antenna repair, and puts the fill back. A round whose
-  repair changed nothing passes its input on as it is, without routing.
+  repair changed nothing passes its input on as it is, without routing. From round 3 on, a round
+  whose input has no miss repairs nothing.
 
 The clock nets and the cells that only pass a clock on are dont_touch during the repair.
 Registers, latches and clock gates keep their size, since a new master moves a clock pin and its
@@ -1822,13 +1823,16 @@ round's summary. A report stage then times the routed round on its own extractio
        extraction shows.
    * - 3
      - The next drive strength for every cell on a failing setup path whose output slews over
-       0.8 ns, and a buf_4 beside each driver over a limit that cannot be sized up
+       0.8 ns, and a buf_4 beside each driver over a limit that cannot be sized up, then setup
+       and hold with 0.1 ns of margin, hold first without taking setup below that margin
      - The resizer did not size up the small repair buffers that drive the long egress wires. The
-       registers keep their size, and o21ai has one size only.
-   * - 4
-     - The next drive strength for drivers over a limit, then hold with 0.1 ns of margin
+       registers keep their size, and o21ai has one size only. Round 2's routed changes can leave
+       setup misses of their own.
+   * - 4 and 5
+     - The next drive strength for drivers over a limit, then setup and hold as in round 3
      - The buffers of round 3 took the long wires off the bank registers' outputs, so scan paths
-       to their neighbours arrive early.
+       to their neighbours arrive early; each round's routed changes can leave a setup miss that
+       only its extraction shows.
 
 The last round is followed by the base flow's finishing stage (fill, netlist, GDS). Sign-off runs
 on ``signoff/corvus_rpe_eco.toml``. Its ``[frozen]`` table compares the revision's final database

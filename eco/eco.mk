@@ -40,8 +40,10 @@ $(ECO_BUILD)/base_rc_%.spef: $(ECO_BASE_DB) $(call eco_stamp,base_rc,flow/extrac
 # TIMING ECO ROUNDS
 # Round N repairs the routed database of round N-1, the first the base's, on that database's
 # extraction. Its report then times it on its own extraction.
-ECO_ROUNDS = 1 2 3 4
+ECO_ROUNDS = 1 2 3 4 5
 ECO_LAST_ROUND = $(lastword $(ECO_ROUNDS))
+# Round 5 runs round 4's script, so its stage is keyed on both.
+eco_round_scripts = eco/round$(1).tcl $(if $(filter 5,$(1)),eco/round4.tcl)
 eco_input = $(if $(filter 1,$(1)),$(ECO_BUILD)/base_rc,$(ECO_BUILD)/round$(word $(1),0 $(ECO_ROUNDS)))
 eco_input_db = $(if $(filter 1,$(1)),$(ECO_BASE_DB),$(call eco_input,$(1)).odb)
 
@@ -49,7 +51,7 @@ define eco_round
 .PHONY: eco-round$(1)
 eco-round$(1): $(ECO_BUILD)/reports/round$(1).rpt
 
-$(ECO_BUILD)/round$(1).odb: $(call eco_input_db,$(1)) $(call eco_spef_files,$(call eco_input,$(1))) $(call eco_stamp,round$(1),eco/round$(1).tcl $(ECO_SCRIPTS))
+$(ECO_BUILD)/round$(1).odb: $(call eco_input_db,$(1)) $(call eco_spef_files,$(call eco_input,$(1))) $(call eco_stamp,round$(1),$(call eco_round_scripts,$(1)) $(ECO_SCRIPTS))
 	rm -f $$@
 	$$(call eco_stage,$$<,$$@,$$(call eco_round_env,$(call eco_input,$(1))),eco/round$(1).tcl)
 
