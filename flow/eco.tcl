@@ -176,15 +176,11 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   }
 
   # The leaves are balanced again on the extraction, which differs from the global route
-  # estimate: on r32's, bank 0 slice 3's input stage, behind a clock gate whose long output net
-  # the estimate had read 0.23 ns short, lay 0.40 to 0.48 ns after the mean, below chains that the
-  # global route balance had given it, and the latest registers hung on far-group buffers fed
-  # over 680 um. So far-group buffers that arrive late hand their registers to a nearby leaf of
-  # their gate (merge_late_leaves), the chain cells ahead of late leaves are upsized
-  # (upsize_late_chains), and the balance may then put chains after drivers that have late
-  # leaves below them, adding at most 3,000 cells (the size limit, balance_clock_leaves). On r32's
-  # routed database (trial r38) this stage's own extraction read the registers 0.293 ns from the
-  # mean at slow, where r32's read 0.344 ns.
+  # estimate, most behind clock gates whose single output drives a long net that the estimate
+  # reads short. The balance can only add delay, so first far-group buffers that arrive late hand
+  # their registers to a nearby leaf driver of their gate (merge_late_leaves) and the chain cells
+  # ahead of late leaves are upsized (upsize_late_chains). The balance may then put chains after
+  # drivers that have late leaves below them, adding at most 3,000 cells (balance_clock_leaves).
   set merge_line [format "Clock far-group buffers over 0.22 ns after the mean at slow merged into a leaf of their gate: %d, %d clock pins moved, %d cells removed" \
     {*}[merge_late_leaves slow 0.22 300 8]]
   set late_line [format "Clock chain cells ahead of leaves over 0.22 ns after the mean at slow upsized to sg13g2_buf_8: %d" \
