@@ -482,6 +482,72 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 57,613
      - 1,221,541
      - 75 gates buffered, 3,228 balance buffers; registers spread 0.515 ns at slow (r32 0.413) and setup failed from bank 1's flush_valid to the egress output registers; reverted
+   * - r37
+     - 2
+     - routed repair of r32's route stage with chain cells ahead of late leaves upsized and chains after drivers that have late leaves below (4ab9750 without the far-group merge), 12 threads
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router violations
+     - 61,132
+     - not run
+     - 162 chain cells upsized, 2,927 balance cells added (46 after a driver), 0.262 ns planned; registers up to 0.318 ns from their mean at slow, 0.207 at typical and 0.168 at fast on the stage's extraction (r32 0.344, 0.205, 0.168)
+   * - r38
+     - 2
+     - routed repair of r32's route stage as r37, and late far-group buffers handing their registers to a leaf of their gate (4ab9750), 12 threads
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router violations
+     - 60,128
+     - not run
+     - 3 far-group buffers merged (5 register clock pins, 7 cells removed), 158 chain cells upsized, 2,121 balance cells added (41 after a driver), 0.212 ns planned; registers up to 0.293 ns from their mean at slow, 0.243 at typical and 0.226 at fast on the stage's extraction; taken into the flow
+   * - r39
+     - 2
+     - GDS and sign-off, one ``make signoff THREADS=12`` from a clean checkout of 4ab9750 into an empty folder
+     - +0.075
+     - 0.000
+     - +0.050 (fast)
+     - 0
+     - sign-off DRC pass
+     - 60,207
+     - 1,253,574
+     - SIGNOFF PASS, 29 checks; registers up to 0.291 ns from their mean at slow, 0.243 at typical and 0.226 at fast (own clock check passes); the build folder did not outlive the machine
+   * - e09
+     - 2
+     - 107 MHz ECO revision of r39, four rounds, 12 threads
+     - -0.088 (at 9.346 ns, sign-off)
+     - -0.111
+     - met (sign-off)
+     - 0
+     - not finished
+     - 60,534
+     - not recorded
+     - SIGNOFF FAIL on slack: 2 of 21,581 endpoints, worst egr_tready to u_egress egr_tdata[93]; rounds 3 and 4 had no setup repair, which cab733a adds; 460 changes of 1,806 allowed; the machine stopped during its DRC
+   * - r40
+     - 2
+     - GDS and sign-off, one ``make signoff THREADS=12`` from a clean checkout of 6e79a93 into an empty folder
+     - +0.075
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 60,207
+     - 1,253,574
+     - SIGNOFF PASS, 29 checks; every figure of r39 repeated; registers up to 0.291 ns from their mean at slow, 0.243 at typical and 0.226 at fast (own clock check passes); clock pin slew 136 ps at typical (r32 87); release 1.3
+   * - e10
+     - 2
+     - 107 MHz ECO revision of r40, five rounds (three changed anything), 12 threads
+     - +0.110 (at 9.346 ns)
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0 router violations
+     - 60,533
+     - 1,259,112
+     - SIGNOFF PASS, 30 checks; 0.75% of cells changed; frozen check passes; round 3's setup repair mended e09's miss; registers up to 0.290 ns from their mean at slow (own clock check passes); release 1.3
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
@@ -491,5 +557,4 @@ the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
 beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off runs that passed, as
-``signoff run signoff/NAME.toml --record`` writes them (r29 for the base, e07 for the revision);
-r32's recorded run failed and its figures are in its record.
+``signoff run signoff/NAME.toml --record`` writes them (r40 for the base, e10 for the revision).
