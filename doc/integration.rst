@@ -10,16 +10,15 @@ come from run r07 of the base revision unless a row says otherwise. Pins, outlin
 scan chains are the same in every routed run since r05, and the clock, IR and power figures are
 from r19, the release build that both revisions of release 1.1 are made from.
 
-Release 1.2 (r29 for the base, e07 for the ECO revision) is signed off (SIGNOFF PASS on both);
-its register clock arrivals spread 0.506 ns from the mean at the slow corner against the
-specification's 0.3 ns, which the sign-off command does not judge and the project's own clock
-check fails. Its RTL differs from release 1.1's (r19, e04) in the egress credit count only
+Release 1.3 (r40 for the base, e10 for the ECO revision, one clean build) is signed off (SIGNOFF
+PASS on both), and its register clock arrivals lie within 0.291 ns of the mean at the slow corner,
+0.244 ns at typical and 0.226 ns at fast on both revisions, inside the specification's 0.3 ns, by
+the project's own clock check. Its
+RTL is release 1.2's, which differs from release 1.1's (r19, e04) in the egress credit count only
 (specification section Egress); the ports, registers and port budgets below are unchanged by it.
 Its build has the same outline and chains as r19, but its bank rows start 0.48 um further west,
-and its pin positions were not compared with the table below. The present flow's last build, r32
-and e08, brings the arrivals to 0.343 ns at slow, but its base failed sign-off's electrical check
-and it is not a release (README). The clock, IR and power figures below are release 1.1's; those
-of r29 and r32 are in the README.
+and its pin positions were not compared with the table below. The clock, IR and power figures
+below are release 1.1's; those of release 1.3 are in the README.
 
 Outline and pins
 ================

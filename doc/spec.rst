@@ -474,7 +474,7 @@ The testbench's workload run prints two figures.
 
 The bench measured the figures below on the RTL. Sign-off's gate-level workload runs gave
 fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of the
-base (r32), and the same on the final netlist of the ECO revision (e08), as the project's own
+base (r40), and the same on the final netlist of the ECO revision (e10), as the project's own
 netlist figures check reads them. The netlists of releases 1.1 (r19, e04) and 1.2 (r29, e07) gave
 the same figures.
 
@@ -1103,8 +1103,8 @@ registers are judged instead (Design review, rows D17 and D19). The stage ends w
 own extraction, made after its incremental route (``make eco-check``): for a tree with a trunk, a
 clk_core register more than 0.27 ns from the mean at slow, typical or fast stops the flow there.
 The 30 ps under the 0.3 ns limit cover the closing stage's incremental routes. The first tree's
-flow does not wait for the check and is never stopped by it, since its registers lie up to
-0.343 ns from the mean at slow (r32). The check's report gives the root arrivals, the register deviation at three corners, the clock tree
+flow does not wait for the check and is never stopped by it; the project's own clock check judges
+its registers after the closing stage. The check's report gives the root arrivals, the register deviation at three corners, the clock tree
 pin slew by kind, and the worst setup slack at slow and hold slack at fast between regions
 (launch and capture registers below different roots) beside those within one region. Paths from
 or to macros, ports and clk_cfg registers are in neither column.
@@ -2006,3 +2006,21 @@ fails 43 endpoints at the slow corner, worst -0.263 ns. With the electrical marg
 The revision ends with setup +0.115 ns and hold +0.100 ns in sign-off's slack check, 683 cells
 changed in sign-off's count (514 added, 111 resized, 58 moved), 1.10% of the base, and SIGNOFF
 PASS.
+
+Result in release 1.3 (e10)
+---------------------------
+
+The rounds ran on r40, whose 60,207 standard cells allow 1,806 changes. At 9.346 ns that base
+fails 118 endpoints at the slow corner, worst -0.288 ns.
+
+* Round 1 met setup after routing (+0.088 ns); its setup repair stopped with RSZ-0074 and ran again
+  with sizing and pin swaps only.
+* Round 2's repair at 0.1 ns of margin left three egress data endpoints failing after routing
+  (-0.039 ns).
+* Round 3 sized up one repair buffer on them (sg13g2_buf_2 to buf_4) and its setup repair, again
+  with sizing only after RSZ-0074, met setup (+0.110 ns).
+* Rounds 4 and 5 found no miss and changed nothing.
+
+The revision ends with setup +0.110 ns and hold +0.100 ns in sign-off's slack check,
+449 cells changed (0.75% of the base) in sign-off's count, and SIGNOFF PASS. The first build of the same base, before rounds 3
+to 5 repaired setup (e09), ended at -0.088 ns in sign-off at the same egress endpoints.
