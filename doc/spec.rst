@@ -2021,6 +2021,7 @@ fails 118 endpoints at the slow corner, worst -0.288 ns.
   with sizing only after RSZ-0074, met setup (+0.110 ns).
 * Rounds 4 and 5 found no miss and changed nothing.
 
-The revision ends with setup +0.110 ns and hold +0.100 ns in sign-off's slack check,
-449 cells changed (0.75% of the base) in sign-off's count, and SIGNOFF PASS. The first build of the same base, before rounds 3
-to 5 repaired setup (e09), ended at -0.088 ns in sign-off at the same egress endpoints.
+The revision ends with setup +0.110 ns and hold +0.100 ns in sign-off's slack check, 449 cells
+changed (0.75% of the base) in sign-off's count, and SIGNOFF PASS. The first build of the same
+base, before rounds 3 to 5 repaired setup (e09), ended at -0.088 ns in sign-off, at the egress
+data register ``egr_tdata[93]``.
