@@ -118,6 +118,7 @@ own-checks-eco:
 	$(SUBMAKE) -k own-checks check-frozen-grid ECO_BASE=$(ECO_BASE) \
 	  SCAN_NETLIST=$(ECO_BUILD)/final.v FIGURES_AFTER="$(ECO_BUILD)/synth.v $(ECO_BUILD)/final.odb" \
 	  CLOCK_DB=$(ECO_BUILD)/final.odb TM2_GDS=$(ECO_BUILD)/final.gds \
+	  DIODE_DB=$(ECO_BUILD)/final.odb ANTENNA_GDS=$(ECO_BUILD)/final.gds \
 	  UTILIZATION_DB=$(ECO_BASE)/pdn.odb SCAN_REPORT=$(ECO_BASE)/reports/scan_chains.rpt \
 	  CLOCK_SPEF=$(ECO_BUILD)/round$(ECO_LAST_ROUND) \
 	  GATESIM_RUN=build/signoff/$(TOP)_eco SIM_OUT=build/own/eco LAYOUT_BUILD=build/own/eco/layout

@@ -733,6 +733,43 @@ Routing layers
 Signals use Metal1 to Metal5. TopMetal1 carries the block's supply straps and no signal.
 Nothing is drawn on TopMetal2, which belongs to the chip's power.
 
+Antennas
+--------
+
+The kit's rule Ant.b limits the metal joined to a gate, summed from Metal1 up to each layer, to
+200 times the gate's area. A layer counts only while no diffusion, a driver or a diode, is joined
+to the gate through that layer or a lower one. The flow repairs antennas with check_antennas and
+``repair_antennas`` (a 10% margin) after global route, after detailed route and after each repair
+round, and these see a macro only through its LEF: they count none of the metal inside an SRAM.
+An SRAM input already carries up to 41% of the limit inside the macro (82.4 of 200, the
+ANTENNAMAXAREACAR of its LEF), so a route that reaches the pin on Metal3 or higher before it
+joins its driver can break the rule in the GDS while check_antennas passes it.
+
+* Every SRAM input whose net no tie cell drives gets an ``sg13g2_antennanp`` of its own: 58 pins
+  a macro (clocks, enables, addresses and write data), 928 diodes. The balance stage adds them
+  ahead of the global routes, in the row beyond the 20 um halo facing the pin, and legalizes
+  them, so that the router joins each diode to its pin over a short wire.
+* A repair that buffers such a net can leave the pin and its diode on different nets. The global
+  route stage, the routed repair, each closing round and each ECO round move such a diode back
+  onto its pin's net before the changed nets are routed, and a missing diode stops the stage.
+* The SRAM's tied inputs (the BIST port, bit masks, the unused read port's data and the delay
+  pins) share tie cells placed at the centre of each run of eight pins, whose diffusion joins
+  them in the same place.
+* SRAM outputs carry their diffusion area in the LEF (ANTENNADIFFAREA), which check_antennas
+  reads, so the gates that they drive get no diode of this kind. The design has no other
+  hardened block.
+
+Two checks of the project's own judge the result. ``macro_diodes`` reads the final database and
+fails where a macro input that no tie cell drives has no diode on its net within 59 um of the pin,
+along x plus y: the macro's own metal leaves (200 - 82.4) x 0.20085 / 0.2 = 118 um of minimum-width
+wire over the gate, and half of it lets the joining wire run its length twice.
+``antenna_gds`` runs the kit's antenna deck on the final GDS, macros' metal and gates included,
+in a stricter copy made at run time: each metal layer counts only while no diffusion is joined to
+the gate by that layer or a lower one, and every gate is held to the ratio without a diode. A
+metal ratio up to 220 may stand in this reading and is listed; above it, or any item of another
+rule, fails. The sign-off command's antenna check runs check_antennas on the routed database
+and cannot see either, which ``signoff/pending`` lists.
+
 Power grid
 ----------
 

@@ -5,7 +5,7 @@ ECO_PERIOD_NS = 9.346
 # The setup uncertainty stays 3% of the base period (0.2913 ns), as the locked limits require.
 ECO_UNCERTAINTY_PERIOD_NS = 9.709
 ECO_LIMIT_PCT = 3
-ECO_SCRIPTS = eco/eco.mk eco/steps.tcl flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS)
+ECO_SCRIPTS = eco/eco.mk eco/steps.tcl flow/macro_diodes.tcl flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS)
 
 # STAGE INPUTS
 # As the base flow keys its stages, on a stamp of the inputs' content, kept in the ECO's folder.

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/clock_layout.tcl
 source flow/stage_report.tcl
+source flow/macro_diodes.tcl
 set_propagated_clock [all_clocks]
 
 # ELECTRICAL MARGIN
@@ -600,6 +601,7 @@ proc begin_repair {} {
 proc end_round {} {
   global block round_name
   check_budget "the repair"
+  set macro_diodes_moved [keep_macro_diodes]
 
   # Nothing changed
   # The input is passed on as it is, without the incremental route, which reruns the router's
@@ -713,6 +715,7 @@ proc end_round {} {
   set lines [misses_lines "Input of $round_name" $::misses_before]
   lappend lines "Changed by $round_name: [change_summary $round_changes],\
     [llength [dict get $round_changes rewired]] rewired" "Nets rerouted $rerouted" \
+    "Macro input diodes moved back onto their pins' nets $macro_diodes_moved" \
     "Router violations $violations" "Nets over the antenna ratio $antenna_nets" {*}$::trunk_reroutes \
     {*}$::repair_stops
   set file [open $::env(REPORT_DIR)/${round_name}_summary.txt w]

@@ -6,6 +6,12 @@ source flow/stage_report.tcl
 source flow/clock_balance.tcl
 set_propagated_clock [all_clocks]
 source flow/global_route.tcl
+source flow/macro_diodes.tcl
+
+# MACRO INPUT DIODES
+# Legalized ahead of the leaf balance, whose arrivals follow the placement.
+set macro_diodes [place_macro_diodes]
+detailed_placement
 
 # CLOCK LEAF BALANCE
 # On global route parasitics and ahead of any repair, since every repair depends on the arrivals.
@@ -28,4 +34,5 @@ puts $report [format "Stage balance, %.1f min, func mode, global route parasitic
 puts $report [format "clk_core registers, largest deviation from the mean at slow: %.3f ns before, %.3f ns planned" \
   $deviation_before $deviation_planned]
 puts $report "Buffers added ahead of leaf drivers: $added"
+puts $report "Diodes added beside macro inputs: $macro_diodes"
 close $report

@@ -5,6 +5,7 @@ source flow/clock_layout.tcl
 source flow/stage_report.tcl
 source flow/clock_balance.tcl
 source flow/routed_clock.tcl
+source flow/macro_diodes.tcl
 set_propagated_clock [all_clocks]
 
 # The routed stage's extraction, one file for each corner as sign-off scales it. The typical
@@ -114,6 +115,7 @@ proc trim_roots {} {
 # second round costs another detailed route.
 set hold_margin 0.1
 set changed {}
+set macro_diodes_moved 0
 set balance_line "Clock leaf balance not run, since nothing needed repair"
 set trim_line "Root trim not run, since nothing needed repair"
 set slew_line "Clock slew repair not run, since nothing needed repair"
@@ -197,6 +199,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin 0
   repair_design -slew_margin 20 -cap_margin 20
+  set macro_diodes_moved [keep_macro_diodes]
 
   # Cells that the repair did not add or resize are locked while the new ones are legalized, so
   # that only the repaired nets need new wires.
@@ -268,4 +271,5 @@ puts $report $balance_line
 puts $report "Nets rerouted [llength $changed]"
 puts $report "Router violations $violations"
 puts $report "Nets over the antenna ratio $antenna_nets"
+puts $report "Macro input diodes moved back onto their pins' nets $macro_diodes_moved"
 close $report

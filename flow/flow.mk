@@ -162,18 +162,21 @@ $(CTS_DB): $(CTS_TREE_DB) $(call stamp,cts,flow/config.mk $(CTS_BRANCH_SCRIPT) f
 	$(call no_unmatched_names,$@)
 
 # CLOCK LEAF BALANCE, GLOBAL ROUTE AND ANTENNAS
+# The balance stage adds a diode beside each macro input, and every later repair keeps it on its
+# pin's net (flow/macro_diodes.tcl).
 BALANCE_DB = $(FLOW_BUILD)/balance.odb
+MACRO_DIODES = flow/macro_diodes.tcl
 GRT_DB = $(FLOW_BUILD)/grt.odb
 
 .PHONY: grt
 grt: $(GRT_DB)
 
-$(BALANCE_DB): $(CTS_DB) $(call stamp,balance,flow/config.mk flow/balance.tcl flow/clock_balance.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
+$(BALANCE_DB): $(CTS_DB) $(call stamp,balance,flow/config.mk flow/balance.tcl flow/clock_balance.tcl flow/global_route.tcl $(MACRO_DIODES) $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
 	rm -f $@
 	$(call run_stage,$<,$@,flow/balance.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
 
-$(GRT_DB): $(BALANCE_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl flow/global_route.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
+$(GRT_DB): $(BALANCE_DB) $(call stamp,grt,flow/config.mk flow/grt.tcl flow/global_route.tcl $(MACRO_DIODES) $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
 	rm -f $@
 	$(call run_stage,$<,$@,flow/grt.tcl,$(REPAIR_SETTINGS))
 	$(call no_unmatched_names,$@)
@@ -210,7 +213,7 @@ ECO_SPEF = $(FLOW_BUILD)/eco
 .PHONY: eco
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/routed_clock.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
+$(ECO_DB): $(ROUTE_DB) $(ROUTE_RC_FILES) $(call stamp,eco,flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/routed_clock.tcl $(MACRO_DIODES) $(STAGE_SCRIPTS) $(CONSTRAINTS),$(REPAIR_SETTINGS) $(TREE_SETTINGS))
 	rm -f $@
 	$(call run_stage,$<,$@,flow/eco.tcl,$(REPAIR_SETTINGS) ROUTE_RC=$(ROUTE_RC))
 	$(call no_unmatched_names,$@)
@@ -260,7 +263,7 @@ close_settings = $(REPAIR_SETTINGS) $(TREE_SETTINGS) ECO_BASE_DB=$(ECO_DB) ECO_I
 define close_round
 $(FLOW_BUILD)/close$(1).odb: $(call close_input_db,$(1)) $(foreach corner,$(EXTRACT_CORNERS),$(call close_input,$(1))_$(corner).spef) \
     $(if $(filter 1,$(1)),$(ECO_CHECK_GATE)) \
-    $(call stamp,close$(1),flow/close.tcl eco/steps.tcl flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS),$(call close_settings,$(call close_input,$(1))))
+    $(call stamp,close$(1),flow/close.tcl eco/steps.tcl $(MACRO_DIODES) flow/config.mk $(STAGE_SCRIPTS) $(CONSTRAINTS),$(call close_settings,$(call close_input,$(1))))
 	rm -f $$@
 	$$(call run_stage,$$<,$$@,flow/close.tcl,$(call close_settings,$(call close_input,$(1))))
 	$$(call no_unmatched_names,$$@)
@@ -278,7 +281,7 @@ CLOSE_FILES = $(CLOSE_LAST).odb $(foreach corner,$(EXTRACT_CORNERS),$(CLOSE_LAST
 .PHONY: close
 close: $(CLOSE_REPORT)
 
-$(CLOSE_REPORT): $(CLOSE_FILES) $(call stamp,close_report,flow/close_report.tcl eco/steps.tcl $(STAGE_SCRIPTS) $(CONSTRAINTS))
+$(CLOSE_REPORT): $(CLOSE_FILES) $(call stamp,close_report,flow/close_report.tcl eco/steps.tcl $(MACRO_DIODES) $(STAGE_SCRIPTS) $(CONSTRAINTS))
 	rm -f $@
 	$(call run_stage,$<,$@,flow/close_report.tcl,ECO_BASE_DB=$(ECO_DB) ECO_INPUT_SPEF=$(CLOSE_LAST))
 

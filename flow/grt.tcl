@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/clock_layout.tcl
 source flow/stage_report.tcl
 source flow/global_route.tcl
+source flow/macro_diodes.tcl
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
@@ -24,6 +25,7 @@ repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
+set macro_diodes_moved [keep_macro_diodes]
 detailed_placement
 global_route -end_incremental -allow_congestion
 
@@ -42,4 +44,5 @@ write_db $::env(STAGE_OUTPUT)
 
 estimate_parasitics -global_routing
 stage_report grt "global route parasitics, capacitance x1.12 slow and x0.88 fast" [list \
-  "Global route overflow 0" "Nets over the antenna ratio after repair $antenna_nets"]
+  "Global route overflow 0" "Nets over the antenna ratio after repair $antenna_nets" \
+  "Macro input diodes moved back onto their pins' nets $macro_diodes_moved"]

@@ -14,11 +14,22 @@ CLOCK_SPEF ?= $(CLOSE_LAST)
 CLOCK_SDC ?= constraints/corvus_rpe.func.sdc
 CLOCK_CONSTRAINTS ?= $(wildcard constraints/*.sdc constraints/*.tcl)
 TM2_GDS ?= $(FLOW_BUILD)/final.gds
+DIODE_DB ?= $(FLOW_BUILD)/final.odb
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
 
 # LIMITS
 UTILIZATION_TARGET = 56
 UTILIZATION_TOLERANCE = 1
 CLOCK_DEVIATION_LIMIT_NS = 0.3
+# A macro input's diode lies in the rows beyond the 20 um halo, facing the pin. An SRAM input's
+# own metal takes up to 82.4 of the antenna rule's 200 (its LEF), which leaves
+# (200 - 82.4) x 0.20085 / 0.2 = 118 um of 0.2 um wire over its 0.20085 um2 gate. A diode within
+# half of that, measured along x plus y, leaves room for the wire that joins it to the pin to run
+# its length twice, on two layers or with a detour.
+DIODE_DISTANCE_UM = 59
+# The stricter antenna reading lets a metal ratio up to 220 stand (scripts/antenna_gds.py).
+ANTENNA_TOLERATED = 220
+ANTENNA_THREADS = 4
 
 # CHECK COMMANDS
 run_utilization = UTILIZATION_DB=$(1) UTILIZATION_REPORT=$(2) \
@@ -40,6 +51,12 @@ run_clock_slew_scope = if grep -n -E '^\s*set_max_transition\b.*-clock_path' $(1
 run_tm2 = TM2_GDS=$(1) TM2_REPORT=$(2) TM2_TOP=$(DESIGN_NAME) KLAYOUT_TECH=$(KLAYOUT_TECH) \
   $(PYTHON_EXE) scripts/tm2.py
 
+run_macro_diodes = DIODE_DB=$(1) DIODE_REPORT=$(2) DIODE_DISTANCE_UM=$(DIODE_DISTANCE_UM) \
+  openroad -exit -no_init -threads $(LAYOUT_THREADS) scripts/macro_diodes.tcl
+
+run_antenna_gds = ANTENNA_GDS=$(1) ANTENNA_REPORT=$(2) ANTENNA_TOP=$(3) ANTENNA_THREADS=$(ANTENNA_THREADS) \
+  ANTENNA_TOLERATED=$(ANTENNA_TOLERATED) KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) scripts/antenna_gds.py
+
 # A check passes only with a zero exit and its own PASS line, so that a crash never counts.
 define layout_check
 mkdir -p $(LAYOUT_BUILD)
@@ -59,9 +76,10 @@ endef
 layout_expected = $$(sed -n 's/^\# expect: //p' tests/cases/$(1))
 
 # CHECKS
-.PHONY: layout-checks check-utilization check-clocks check-tm2 layout-checks-bad
+.PHONY: layout-checks check-utilization check-clocks check-tm2 check-macro-diodes check-antenna-gds \
+  layout-checks-bad
 
-layout-checks: check-utilization check-clocks check-tm2
+layout-checks: check-utilization check-clocks check-tm2 check-macro-diodes check-antenna-gds
 
 check-utilization:
 	$(call layout_check,utilization,$(call run_utilization,$(UTILIZATION_DB),$(LAYOUT_BUILD)/utilization.rpt),utilization)
@@ -72,6 +90,13 @@ check-clocks:
 
 check-tm2:
 	$(call layout_check,tm2,$(call run_tm2,$(TM2_GDS),$(LAYOUT_BUILD)/tm2.rpt),tm2)
+
+check-macro-diodes:
+	$(call layout_check,macro_diodes,$(call run_macro_diodes,$(DIODE_DB),$(LAYOUT_BUILD)/macro_diodes.rpt),macro_diodes)
+
+# The deck's own files land in a folder of their own.
+check-antenna-gds:
+	$(call layout_check,antenna_gds,$(call run_antenna_gds,$(ANTENNA_GDS),$(LAYOUT_BUILD)/antenna/antenna_gds.rpt,$(DESIGN_NAME)),antenna_gds)
 
 # NEGATIVE CASES
 # Each bad input is made from the good one by a generator in tests/cases, or is a missing file.
@@ -94,5 +119,12 @@ layout-checks-bad:
 	CASE_INPUT=$(TM2_GDS) CASE_OUTPUT=$(LAYOUT_CASES)/tm2_close_straps.gds TM2_TOP=$(DESIGN_NAME) \
 	  KLAYOUT_TECH=$(KLAYOUT_TECH) $(PYTHON_EXE) tests/cases/tm2_close_straps.py
 	@$(call layout_bad_case,tm2_close_straps,$(call run_tm2,$(LAYOUT_CASES)/tm2_close_straps.gds,$(LAYOUT_CASES)/tm2_close_straps.rpt),$(call layout_expected,tm2_close_straps.py))
+	@$(call layout_bad_case,macro_diodes_missing,$(call run_macro_diodes,$(LAYOUT_CASES)/absent.odb,$(LAYOUT_CASES)/macro_diodes_missing.rpt),is missing)
+	CASE_INPUT=$(DIODE_DB) CASE_OUTPUT=$(LAYOUT_CASES)/macro_diodes_lost.odb \
+	  openroad -exit -no_init -threads $(LAYOUT_THREADS) tests/cases/macro_diodes_lost.tcl
+	@$(call layout_bad_case,macro_diodes_lost,$(call run_macro_diodes,$(LAYOUT_CASES)/macro_diodes_lost.odb,$(LAYOUT_CASES)/macro_diodes_lost.rpt),$(call layout_expected,macro_diodes_lost.tcl))
+	@$(call layout_bad_case,antenna_gds_missing,$(call run_antenna_gds,$(LAYOUT_CASES)/absent.gds,$(LAYOUT_CASES)/antenna_missing/antenna_gds.rpt,$(DESIGN_NAME)),is missing)
+	CASE_TOP=antenna_case CASE_OUTPUT=$(LAYOUT_CASES)/antenna_long_wire.gds $(PYTHON_EXE) tests/cases/antenna_long_wire.py
+	@$(call layout_bad_case,antenna_long_wire,$(call run_antenna_gds,$(LAYOUT_CASES)/antenna_long_wire.gds,$(LAYOUT_CASES)/antenna_long_wire/antenna_gds.rpt,antenna_case),$(call layout_expected,antenna_long_wire.py))
 	rm -f $(LAYOUT_CASES)/*.odb $(LAYOUT_CASES)/*.gds
 	@echo "layout-checks-bad: every case failed for its expected reason"
