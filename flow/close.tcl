@@ -24,10 +24,10 @@ relieve_drivers $::env(REPORT_DIR)/${name}_electrical_violators.rpt
 check_budget "the electrical repair"
 
 # SETUP
-# Repaired in func mode, with scan_en and scan_mode held low as sign-off holds them. The margin
-# is kept for the 107 MHz revision, which starts from this database. The resizer left r09's last
-# miss, a clock gate enable, with single-drive gates slewing 0.3 to 0.5 ns on it, so every cell
-# on a failing path that slews over 0.3 ns gets the next drive strength first.
+# Repaired in func mode, with scan_en and scan_mode held low as sign-off holds them, with the ECO
+# margin (SETUP_SLACK_MARGIN) for the 107 MHz revision, which starts from this database. The
+# resizer left r09's last miss, a clock gate enable, with single-drive gates slewing 0.3 to 0.5 ns
+# on it, so every cell on a failing path that slews over 0.3 ns gets the next drive strength first.
 puts "eco: [llength [upsize_slow_stages 0.3]] slow stages resized"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair -setup -setup_margin $::env(CLOSE_SETUP_MARGIN) -skip_buffer_removal

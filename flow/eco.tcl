@@ -109,10 +109,12 @@ proc trim_roots {} {
 
 # REPAIR
 # Slew, capacitance and fanout first, then timing. Data paths only: the resizer leaves clock nets
-# alone, and the macro branch and clock delay cells are dont_touch. Setup is repaired without
-# margin, since the routed figures are the ones that sign-off reads. Hold gets 0.1 ns, because
-# rerouting the repaired nets moved hold on neighbouring paths by up to 0.09 ns (r06), and a
-# second round costs another detailed route.
+# alone, and the macro branch and clock delay cells are dont_touch. The clock repair below moves
+# register arrivals, and its hold buffers and the electrical repair's new buffers lengthen data
+# paths, all after the earlier stages repaired setup with the ECO margin (SETUP_SLACK_MARGIN).
+# Setup is therefore repaired with that margin after each of them, the last time after the final
+# electrical repair. Hold gets 0.1 ns, because rerouting the repaired nets moved hold on
+# neighbouring paths by up to 0.09 ns (r06), and a second round costs another detailed route.
 set hold_margin 0.1
 set changed {}
 set macro_diodes_moved 0
@@ -197,8 +199,9 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $electrical_before > 0 |
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.2
   repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   set macro_diodes_moved [keep_macro_diodes]
 
   # Cells that the repair did not add or resize are locked while the new ones are legalized, so

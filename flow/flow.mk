@@ -255,7 +255,7 @@ $(ECO_CHECK): $(ECO_DB) $(ECO_SPEF_FILES) $(call stamp,eco_check,flow/config.mk 
 # misses), which sign-off failed; a fourth round on it left none (trial r33).
 CLOSE_ROUNDS = 1 2 3 4
 CLOSE_LAST = $(FLOW_BUILD)/close$(lastword $(CLOSE_ROUNDS))
-CLOSE_SETUP_MARGIN = 0.1
+CLOSE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 close_input = $(if $(filter 1,$(1)),$(ECO_SPEF),$(FLOW_BUILD)/close$(word $(1),0 $(CLOSE_ROUNDS)))
 close_input_db = $(if $(filter 1,$(1)),$(ECO_DB),$(call close_input,$(1)).odb)
 close_settings = $(REPAIR_SETTINGS) $(TREE_SETTINGS) ECO_BASE_DB=$(ECO_DB) ECO_INPUT_SPEF=$(1) CLOSE_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN)

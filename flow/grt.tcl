@@ -14,14 +14,15 @@ route_globally $congestion
 
 # REPAIR ON ROUTING ESTIMATES
 # Routes around the macros come out longer than the placement estimate, which shows as slew
-# misses on long nets and as setup and hold misses. Routing lost up to 0.3 ns of setup against
-# these estimates in r07, hence the setup margin. Hold buffers are kept off paths with less than
-# 0.2 ns of setup slack first, and placed anywhere only for what is left. The routes of changed
-# nets are redone incrementally.
+# misses on long nets and as setup and hold misses. The leaf balance of the stage before changed
+# register arrivals after the placement and tree stages had repaired setup with the ECO margin
+# (SETUP_SLACK_MARGIN), so setup is repaired with that margin again here. Hold buffers are kept
+# off paths with less than 0.2 ns of setup slack first, and placed anywhere only for what is
+# left. The routes of changed nets are redone incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
