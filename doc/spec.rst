@@ -474,9 +474,8 @@ The testbench's workload run prints two figures.
 
 The bench measured the figures below on the RTL. Sign-off's gate-level workload runs gave
 fold_rate 3.847 to 3.873 and egress_rate 1.000 on the synthesized and the final netlists of the
-base (r40), and the same on the final netlist of the ECO revision (e10), as the project's own
-netlist figures check reads them. The netlists of releases 1.1 (r19, e04) and 1.2 (r29, e07) gave
-the same figures.
+base (r42), and the same on the final netlist of the ECO revision (e13), as the project's own
+netlist figures check reads them. The netlists of releases 1.1 to 1.3 gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -769,6 +768,10 @@ the gate by that layer or a lower one, and every gate is held to the ratio witho
 metal ratio up to 220 may stand in this reading and is listed; above it, or any item of another
 rule, fails. The sign-off command's antenna check runs check_antennas on the routed database
 and cannot see either, which ``signoff/pending`` lists.
+
+In release 1.4 (r42, e13) the balance stage's legalization moved cells by 43.4 um at most to
+place the diodes, the farthest diode lies 57.9 um from its pin on both revisions, and
+check_antennas found no net over the ratio after any stage. The stricter deck finds no ratio over 220 on either GDS and lists 8 items at 200.8, on Metal4 to TopMetal2 at two gate shapes of one flop near the west edge, none at an SRAM.
 
 Power grid
 ----------
@@ -1303,8 +1306,8 @@ extracted capacitance at the slow corner, partly because sign-off scales the ext
 there, and the design lost 0.27 ns of setup between global and detailed routing. The long egress
 wires in the channels were the worst, at 1.36 times the estimate in total. The clock nets agree
 within 11%. The flow therefore scales the layer capacitance by 1.12 at the slow corner and 0.88
-at the fast one from global route on, repairs setup there with 0.1 ns of margin, and leaves the
-routed database only the remainder.
+at the fast one from global route on, repairs setup there with the ECO margin (section ECO margin),
+and leaves the routed database only the remainder.
 
 Sign-off extracts each corner in a session of its own. ``adjust_rc`` scales by its factor over
 that of its previous call in a session, so the flow does the same. r07's own fast extraction,
@@ -1328,9 +1331,9 @@ ECO revision), with the same machinery but without a change limit.
 
 * Slew and capacitance: ``repair_design``, then the next drive strength for each driver still
   over a limit on the extraction, or a buf_4 beside it when it has no larger size.
-* Setup: in func mode with scan_en and scan_mode held low, with 0.1 ns of margin, which the
-  107 MHz revision starts from. Every cell on a failing path that slews over 0.3 ns is sized up
-  first.
+* Setup: in func mode with scan_en and scan_mode held low, with the ECO margin of 0.4 ns, for
+  the 107 MHz revision that starts from this database. Every cell on a failing path that slews
+  over 0.3 ns is sized up first.
 * Hold: only what rerouting took below 0.05 ns, with the scan inputs free so that shift paths
   count, and first on paths with more than 0.2 ns of setup slack.
 
@@ -1387,9 +1390,17 @@ revision keeps the base's setup uncertainty (section ECO revision), and a port p
 because its budget scales with the period. The base flow therefore repairs setup with a margin of 0.4 ns, so that most paths already meet
 107 MHz when the base is signed off at 103 MHz, and the ECO only has the remainder to mend.
 
-The trial placement (r03) meets 103 MHz with a WNS of +0.157 ns and a TNS of 0 at the slow corner
-with ideal clocks. It does not reach the margin yet. 535 endpoints are under 0.4 ns, and the worst
-of them is the OPEN command's copy of the staged mask into the context table.
+Every setup repair of the base flow uses that margin: at placement, in the tree stage, at global
+route, in the routed repair and in each closing round. The stages after the tree stage move
+register arrivals (the leaf balance ahead of global route, and the routed repair's merge, chain
+upsizing and balance) and add hold and electrical buffers, each of which can take setup slack from
+a path that had the margin. So each setup repair comes after such a change in its stage, and the
+routed repair repairs setup again after its last electrical repair.
+
+The resizer does not reach the margin everywhere. On the closed base of release 1.4 (r42), 13
+endpoints fail at 9.346 ns, worst -0.167 ns, TNS -0.596 ns, and 9 lie under 0.35 ns of slack at
+9.709 ns (the project's endpoint slack report), so the margin is a listed miss; the ECO rounds
+mend what is left (section Result).
 
 Timing exceptions
 =================
@@ -1996,69 +2007,20 @@ bench, placement and routing checks, DRC, LVS, power and IR drop). The base that
 from misses 103 MHz itself, and its next run will change the cells that the rounds meet, so the
 rounds' margins and the number of rounds are to be checked again on it.
 
-Result on the clean base (e02)
-------------------------------
+Result
+------
 
-The same four rounds ran on r09, the clean build of the base, whose 61,804 standard cells allow
-1,854 changes. At 9.346 ns r09 fails 60 endpoints at the slow corner, worst -0.394 ns, and carries
-14 slew and 22 capacitance misses of its own.
+The rounds of release 1.4 (e13) ran on r42, whose 61,199 standard cells allow 1,835 changes. At
+9.346 ns that base fails 13 endpoints at the slow corner, worst -0.167 ns, most of them at the
+crossbar's bank 3 data registers and at clock gate enables.
 
-* Round 1 left 113 endpoints failing after routing, worst -0.564 ns. A hold cell of 0.93 ns went
-  onto the staged mask's path into the context entries' clock gate enables.
-* Round 2 met setup everywhere (+0.144 ns) and left three capacitance misses.
-* Round 3 cleared them and broke hold on one scan path by 29 ps, which round 4 mended.
-
-The revision ends with setup +0.143 ns and hold +0.100 ns in sign-off's slack check, no
-electrical miss, and 744 cells changed (551 added, 129 resized, 64 moved), 40% of the limit.
-Sign-off's figures and the open items are in the run record e02 and the README.
-
-Result in release 1.0 (e03)
----------------------------
-
-The rounds ran on r15, the base closed by its closing stage, whose 61,823 standard cells allow
-1,854 changes. At 9.346 ns that base fails 48 endpoints at the slow corner, worst -0.255 ns, and
-has no electrical miss of its own in the flow's count.
-
-* Round 1 left one endpoint failing after routing (-0.031 ns). Its setup repair stopped with
-  RSZ-0074 and ran again with sizing and pin swaps only.
-* Round 2 met setup everywhere (+0.071 ns).
-* Rounds 3 and 4 found nothing to change.
-
-The revision ends with setup +0.070 ns and hold +0.100 ns in sign-off's slack check, and 658
-cells changed in sign-off's count (485 added, 116 resized, 57 moved), 1.06% of the base. Sign-off
-reads one capacitance pin of the base over its limit (300.3 fF against 300 fF), which the rounds'
-count did not see, as for the base.
-
-Result in release 1.1 (e04)
----------------------------
-
-The rounds ran on r19, whose 61,827 standard cells allow 1,854 changes. At 9.346 ns that base
-fails 43 endpoints at the slow corner, worst -0.263 ns. With the electrical margin in every round:
-
-* Round 1 left 12 endpoints failing after routing (-0.343 ns), with no repair stopped.
-* Round 2 left 6 (-0.149 ns) and sized one driver inside the capacitance margin.
-* Round 3's slow-stage sizing met setup (+0.115 ns).
-* Round 4 put 4 hold buffers where hold at the fast corner was under its 0.1 ns margin (+0.075 ns).
-
-The revision ends with setup +0.115 ns and hold +0.100 ns in sign-off's slack check, 683 cells
-changed in sign-off's count (514 added, 111 resized, 58 moved), 1.10% of the base, and SIGNOFF
-PASS.
-
-Result in release 1.3 (e10)
----------------------------
-
-The rounds ran on r40, whose 60,207 standard cells allow 1,806 changes. At 9.346 ns that base
-fails 118 endpoints at the slow corner, worst -0.288 ns.
-
-* Round 1 met setup after routing (+0.088 ns); its setup repair stopped with RSZ-0074 and ran again
-  with sizing and pin swaps only.
-* Round 2's repair at 0.1 ns of margin left three egress data endpoints failing after routing
-  (-0.039 ns).
-* Round 3 sized up one repair buffer on them (sg13g2_buf_2 to buf_4) and its setup repair, again
-  with sizing only after RSZ-0074, met setup (+0.110 ns).
+* Round 1 met all but three endpoints after routing (-0.237 ns at worst); its setup repair stopped
+  with RSZ-0074 and ran again with sizing and pin swaps only.
+* Round 2 left the enables of the ingress 2 tail gate (-0.202 ns) and of the crossbar's bank 3
+  gate (-0.138 ns). Both paths run through the nor3_2 ``u_context/_13782_``, which drove 0.224 pF
+  at a slew of 2.18 ns and has no larger size; every setup repair stopped on its net.
+* Round 3 put a buf_4 beside that output and met setup after routing (+0.202 ns on round 3's own extraction).
 * Rounds 4 and 5 found no miss and changed nothing.
 
-The revision ends with setup +0.110 ns and hold +0.100 ns in sign-off's slack check, 449 cells
-changed (0.75% of the base) in sign-off's count, and SIGNOFF PASS. The first build of the same
-base, before rounds 3 to 5 repaired setup (e09), ended at -0.088 ns in sign-off, at the egress
-data register ``egr_tdata[93]``.
+The revision ends with setup +0.202 ns and hold +0.096 ns in sign-off's slack check,
+425 cells changed (0.69% of the base) in sign-off's count and SIGNOFF PASS. The results of earlier releases are in their run records.

@@ -549,6 +549,62 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 1,259,112
      - SIGNOFF PASS, 30 checks; 0.75% of cells changed; frozen check passes; round 3's setup repair mended e09's miss; registers up to 0.290 ns from their mean at slow (own clock check passes); release 1.3
 
+   * - r41
+     - 2
+     - GDS and sign-off at abef0e6's content (a clean clone of ee5c0ea with abef0e6's files), ``make cts`` then ``make signoff THREADS=12`` in an empty folder
+     - +0.088
+     - 0.000
+     - +0.051 (fast)
+     - 0
+     - 0 router violations
+     - 60,784
+     - 1,253,685
+     - SIGNOFF PASS, 29 checks; 928 diodes at the SRAM inputs; own antenna checks pass (ratio 200.8 at most, within 220; farthest diode 57.9 um); 47 endpoints fail at 9.346 ns, worst -0.275 ns
+   * - e11
+     - 2
+     - 107 MHz ECO revision of r41, five rounds (three changed anything), 12 threads
+     - +0.210 (at 9.346 ns)
+     - 0.000
+     - +0.057 (fast)
+     - 0
+     - 0 router violations
+     - 61,005
+     - 1,257,744
+     - SIGNOFF PASS, 30 checks; 372 cells changed (0.61%); own antenna checks pass
+   * - r42
+     - 2
+     - GDS and sign-off, one ``make signoff THREADS=12`` from a clean checkout of ee490da into an empty folder
+     - +0.196
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 61,199
+     - 1,259,876
+     - SIGNOFF PASS, 29 checks; 13 endpoints fail at 9.346 ns, worst -0.167 ns (r41 47, -0.275 ns); registers up to 0.275 ns from their mean at slow; release 1.4
+   * - e12
+     - 2
+     - 107 MHz ECO revision of r42 in the same make, five rounds
+     - -0.226 (at 9.346 ns, round 5's input)
+     - -0.389
+     - +0.100 (fast)
+     - 0
+     - 0 router violations
+     - not finished
+     - not finished
+     - two clock gate enables behind the nor3_2 ``u_context/_13782_`` left failing by rounds 3 to 5; stopped in its finishing stage, not signed off
+   * - e13
+     - 2
+     - rounds 3 to 5 of e12 again at 4aeb1ea (``make signoff-eco THREADS=12`` in r42's folder)
+     - +0.202 (at 9.346 ns)
+     - 0.000
+     - +0.096 (fast)
+     - 0
+     - 0 router violations
+     - 61,435
+     - 1,264,399
+     - SIGNOFF PASS, 30 checks; 425 cells changed (0.69%); round 3 gave the slow nor3_2 ``u_context/_13782_`` a buffer and met setup; own checks pass, antenna ratio 200.8 at most; release 1.4
+
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
 area are those of the routed database without fill. The flow's extraction in r04 to r06 was nominal,
@@ -557,4 +613,4 @@ the flow scales it as sign-off does. Cell
 area for r01 to r03 and r05 is the netlist that enters placement (scan flops in, synthesis buffers
 removed), as the utilization definition of the specification counts it. Each run has a record
 beside this file. ``signoff.csv`` holds the main figures of the last whole sign-off runs that passed, as
-``signoff run signoff/NAME.toml --record`` writes them (r40 for the base, e10 for the revision).
+``signoff run signoff/NAME.toml --record`` writes them (r42 for the base, e13 for the revision).

@@ -7,58 +7,63 @@ When every member page of a stripe has arrived, the slot's 256 parity beats leav
 AXI4-Stream egress port. Firmware opens, frees and aborts slots over a 32-bit AXI4-Lite port. The
 block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a timing ECO to 107 MHz.
 
-![Routed layout, run r40](runs/r40_final.png)
+![Routed layout, run r42](runs/r42_final.png)
 
-Release 1.3 is the signed-off release: commit 6e79a93 with runs r40 for the base and e10 for the
-ECO revision, made by one `make signoff THREADS=12` from a clean checkout into an empty build
-folder, both `SIGNOFF PASS` (29 and 30 checks, and 30 and 31 under the release bars). Its clk_core
-register clock arrivals lie within 0.291 ns of their mean at the slow corner, 0.243 ns at typical
-and 0.226 ns at fast on the base (0.290, 0.244 and 0.226 ns on the revision, own clock check), so
-the specification's 0.3 ns is met at every corner on both revisions. The RTL is
-that of release 1.2 (commit 0ad5958, runs r29 and e07, 0.506 ns at slow), which changed the egress
-credit count (specification section Egress); release 1.1 is commit 8cd7aa3 (runs r19 and e04,
-0.340 ns at slow). No functional ECO or metal-change script has been written for any release,
-since each RTL change was taken by building the base again from the RTL.
+Release 1.4 is the signed-off release: runs r42 for the base and e13 for the ECO revision, both
+`SIGNOFF PASS` (29 and 30 checks, and 30 and 31 under the release bars). r42 was made by one `make signoff THREADS=12` from a clean checkout
+of ee490da into an empty build folder. That make's own 107 MHz revision (e12) stopped 0.226 ns
+short at two clock gate enables, so e13 was made in the same folder by `make signoff-eco
+THREADS=12` at 4aeb1ea, which changes only the ECO's round 3 and reran rounds 3 to 5, the
+finishing stage, the revision's sign-off, its own checks and its views; the base read nothing
+that changed. Its clk_core register clock arrivals lie within 0.275 ns of their mean at the slow
+corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and 0.197 ns on the revision, own
+clock check), inside the specification's 0.3 ns. The RTL is that of release 1.2 (commit 0ad5958),
+which changed the egress credit count (specification section Egress); release 1.3 is commit
+6e79a93 (runs r40 and e10), release 1.1 commit 8cd7aa3 (runs r19 and e04). No functional ECO or
+metal-change script has been written for any release, since each RTL change was taken by
+building the base again from the RTL.
 
-Against r32, the last clean build before it, the routed repair hands the registers of late
-far-group clock buffers to an earlier leaf driver of the same clock gate, upsizes the chain cells
-ahead of late leaves and may put a balance chain after a driver (4ab9750), and the 107 MHz rounds
-repair setup in rounds 3 to 5 (cab733a). The first clean build at 4ab9750 (r39, e09) passed
-sign-off on the base and missed setup on the revision by 0.088 ns, since its rounds 3 and 4 had no
-setup repair; r40 repeats every figure of r39's base, and e10 met setup. The register-side chains
-cost clock pin slew: 136 ps at typical at worst against r32's 87 ps, under the 150 ps limit. The
-run record is r40.
+Against release 1.3, every SRAM input that no tie cell drives has an antenna diode beside it,
+kept on its pin's net through every repair, and two own checks read the result on the final
+database and the GDS (specification section Antennas). Every setup repair after the tree stage
+now keeps the ECO margin of 0.4 ns, where they repaired with 0.1 ns or none after the clock
+changes of the leaf balance and the routed repair (specification section ECO margin): the closed
+base fails 13 endpoints at 9.346 ns, worst -0.167 ns, against release 1.3's 118 and -0.288 ns.
+The ECO's round 3 gives a buffer to a slow stage on a failing path that has no larger size. The
+run record is r42.
 
 The second clock tree of the plan, behind `CLOCK_TREE=second`, met the arrival limit in its
 trials but is not used: in r16 it failed 75 endpoints at 9.346 ns against the first tree's 48,
 and in r23, carried on to the ECO rounds (e05) under the plan's later rule, its setup at 9.709 ns
 failed by 0.635 ns at the crossbar's bank 1 clock gate, where the closing stage's repair has a
-blind spot that is not yet explained (record r23). The base's size (60,207 cells in r40 against
-about 31,000) and the ECO margin of 0.4 ns are open. Each open item stands in `signoff/pending`
-with its figure and run.
+blind spot that is not yet explained (record r23). The base's size (61,199 cells in r42 against
+about 31,000), the ECO margin of 0.4 ns, and an antenna check in the sign-off command that sees
+the metal inside an SRAM are open. Each open item stands in `signoff/pending` with its figure and
+run.
 
 ## Targets and results
 
-Release 1.3: base revision r40 and ECO revision e10, made by one clean `make signoff` at 6e79a93.
-The last column gives release 1.2's signed-off figures (r29, e07) where they differ.
+Release 1.4: base revision r42 and ECO revision e13 (see above). The last column gives release
+1.3's signed-off figures (r40, e10) where they differ.
 
-| target | specification | base revision, 103 MHz (r40) | ECO revision, 107 MHz (e10) | release 1.2 (r29, e07) |
+| target | specification | base revision, 103 MHz (r42) | ECO revision, 107 MHz (e13) | release 1.3 (r40, e10) |
 |---|---|---|---|---|
-| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.075 ns (sign-off, func, slow); shift met | setup +0.110 ns (sign-off, func, slow, at 9.346 ns); shift met | +0.124 ns, +0.142 ns |
-| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | met in both modes at every corner, worst +0.100 ns (fast) | +0.051 ns, +0.100 ns |
-| setup margin for the ECO | 0.4 ns | not reached: 118 endpoints fail at 9.346 ns, worst -0.288 ns (endpoint slack script) | | 39 endpoints, worst -0.239 ns |
-| changed instances | at most 3% of the base's standard cells | | 449 cells changed (0.75% of the base) in sign-off's count; 459 in the rounds' count (326 added, 87 resized, 46 moved) of 1,806 allowed (3% of 60,207) | 549 (0.91%) |
+| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.196 ns (sign-off, func, slow); shift met | setup +0.202 ns (sign-off, func, slow, at 9.346 ns); shift met | +0.075 ns, +0.110 ns |
+| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | met in both modes at every corner, worst +0.096 ns (fast) | +0.052 ns, +0.100 ns |
+| setup margin for the ECO | 0.4 ns | not reached: 13 endpoints fail at 9.346 ns, worst -0.167 ns, TNS -0.596 ns; 9 under 0.35 ns at 9.709 ns (endpoint slack script) | | 118 endpoints, worst -0.288 ns |
+| changed instances | at most 3% of the base's standard cells | | 425 cells changed (0.69% of the base) in sign-off's count (235 added, 125 resized, 65 moved); 426 in the rounds' count of 1,835 allowed (3% of 61,199) | 449 (0.75%) |
 | sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | 3.847 to 3.873 on the final netlist | same |
 | egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | 1.000 on the final netlist | same |
 | ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | same RTL | same |
 | last member written to first egress beat | at most 6 cycles | 5 (own latency check) | same RTL | same |
 | outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.97% | frozen | same |
-| size | about 31,000 placed cells | 60,207 routed standard cells | 60,533 standard cells | 60,258, 60,640 |
+| size | about 31,000 placed cells | 61,199 routed standard cells | 61,435 standard cells | 60,207, 60,533 |
 | scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | the base's chains; every chain shifts on the final netlist | same |
-| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | met: up to 0.291 ns from the mean at slow, 0.243 ns at typical, 0.226 ns at fast; macro branch 1.31 ns early | frozen; up to 0.290 ns at slow, 0.244 ns at typical, 0.226 ns at fast | 0.506 ns at slow, 1.27 ns |
-| clock pin slew | at most 150 ps at typical (sign-off) | met, 136 ps at most of 10,310 register clock pins | met, 136 ps (frozen tree) | met, 87 ps |
+| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | met: up to 0.275 ns from the mean at slow, 0.204 ns at typical, 0.197 ns at fast; macro branch 1.24 ns early | frozen; up to 0.274 ns at slow, 0.205 ns at typical, 0.197 ns at fast | 0.291 ns at slow, 1.31 ns |
+| clock pin slew | at most 150 ps at typical (sign-off) | met, 140 ps at most of 10,310 register clock pins | met, 140 ps (frozen tree) | 136 ps |
 | slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | met at every corner in both modes | met |
-| static IR drop | at most 3% per rail | 0.16% (1.88 mV) on VDD, 0.13% on VSS, fed at the TopMetal1 pins; 245.3 mW on the workload, 59.2 mW of it in the clock network | 0.16% (1.94 mV) on VDD, 0.13% on VSS; 255.0 mW on the workload at 9.346 ns, 61.5 mW of it in the clock network | 0.17%, 244.4 mW, 58.2 mW in the clock network |
+| antennas | the kit's rules | check_antennas passes (sign-off); in the GDS, macros included, no ratio over 220 and 8 items at 200.8 against 200 (own check); 928 SRAM inputs with a diode within 57.9 um (own check) | as for the base: check_antennas passes (sign-off); in the GDS the same 8 items at 200.8 and none over 220; 928 diodes within 57.9 um (own checks) | sign-off's check only |
+| static IR drop | at most 3% per rail | 0.17% (2.05 mV) at worst, fed at the TopMetal1 pins; 245.6 mW on the workload, 59.6 mW of it in the clock network | 0.18% (2.13 mV) at worst; 255.3 mW on the workload at 9.346 ns, 61.9 mW of it in the clock network | 0.16%, 245.3 mW, 255.0 mW |
 | DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | pass (as for the base); LVS pass | same |
 | equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | pass; frozen check pass | same |
 | mutants, coverage | sign-off's bars | pass (30 of 30 and 20 of 20; 100% of lines, 98.75% of branches) | same RTL | same |
@@ -71,23 +76,28 @@ run record says so. Run records are in `runs/`, and the figures of the recorded 
 ## Checks of the project's own
 
 The sign-off command does not trace scan chains, simulate in four states, measure the latency
-limits or the clock arrivals that the specification sets, look for TopMetal2, or compare the
-revision's power grid on the layers that signal wires share. These scripts do, and `make signoff`
-runs them after each sign-off run (`make own-checks`, `make own-checks-eco`). Each fails on the
-bad inputs in `tests/cases` (`make own-checks-bad`).
+limits or the clock arrivals that the specification sets, look for TopMetal2, compare the
+revision's power grid on the layers that signal wires share, or see the metal inside an SRAM in
+its antenna check. These scripts do, and `make signoff` runs them after each sign-off run (`make
+own-checks`, `make own-checks-eco`). Each fails on the bad inputs in `tests/cases` (`make
+own-checks-bad`). The two antenna checks stand in for the sign-off command's antenna check at the
+SRAM inputs, which `signoff/pending` lists as the tool's gap (row antenna_gds).
 
-| check | what it reads | base revision (r40) | ECO revision (e10) |
+| check | what it reads | base revision (r42) | ECO revision (e13) |
 |---|---|---|---|
 | scan shift through all 16 chains, traced from the netlist | final netlist, Icarus | pass: 16 chains, longest 682 | pass: 16 chains, longest 682 |
 | no control output unknown after reset | RTL, Icarus, four-state | pass | same RTL |
 | ingress to parity written at most 8 cycles, last write to first egress beat at most 6 | RTL, directed bench | pass: 8 and 5 at worst | same RTL |
 | fold_rate and egress_rate on the synthesized and final netlists | the sign-off command's gate-level workload runs | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both | pass: fold_rate 3.847 to 3.873, egress_rate 1.000 on both |
 | starting utilization by the specification's definition | placed database | pass: 55.97% | same placement |
-| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | pass: clk_core up to 0.291 ns from the mean at slow, 0.243 ns at typical, 0.226 ns at fast; macro branch 1.31 ns early | pass: up to 0.290 ns at slow, 0.244 ns at typical, 0.226 ns at fast (frozen tree) |
+| register clock arrivals within 0.3 ns of their mean, each clock and corner; macro branch offset | routed database and its extraction | pass: clk_core up to 0.275 ns from the mean at slow, 0.204 ns at typical, 0.197 ns at fast; macro branch 1.24 ns early | pass: up to 0.274 ns at slow, 0.205 ns at typical, 0.197 ns at fast; macro branch 1.24 ns early (frozen tree) |
+| a diode within 59 um of each SRAM input that no tie cell drives (`macro_diodes`) | final database | pass: 928 inputs, farthest 57.9 um | pass: 928 inputs, farthest 57.9 um |
+| the kit's antenna deck, read stricter, macros' metal and gates included; a ratio up to 220 listed, above it a failure (`antenna_gds`) | final GDS | pass: no ratio over 220; 8 items listed at 200.8 (Metal4 to TopMetal2, two gate shapes of one flop by the west edge) | pass: no ratio over 220; the same 8 items at 200.8 |
 | no TopMetal2 shape (TM2.bR if one is drawn) | GDS | pass: none drawn | pass: none drawn |
 | supply wiring equal to the base's on every layer | both final databases | | pass: equal on 8 layers |
 
-Release 1.2's own checks (r29, e07) passed but for the clock check, at 0.506 and 0.507 ns at slow; release 1.1's (r19, e04) at 0.340 ns on both.
+Release 1.3's own checks (r40, e10) passed on both revisions, with arrivals up to 0.291 and
+0.290 ns from the mean at slow; it had no antenna check of its own.
 
 The constraints set no slew limit on clock paths, so no clock slew script of our own is needed;
 the clock check fails if one is ever added.
@@ -119,7 +129,7 @@ models need Debian's `rumur`.
 | `make region-paths` | failing setup paths at slow and hold paths at fast between clock regions, with both region roots' arrivals and whether the miss is laid at the roots, at 9.346 ns unless `REGION_PERIOD_NS` says otherwise |
 | `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
-`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8, r27, r29, r32 and r40 with 12); results repeat at a fixed thread count. A stage is
+`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8, r27, r29, r32, r40, r41 and r42 with 12); results repeat at a fixed thread count. A stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
