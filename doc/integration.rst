@@ -10,15 +10,15 @@ come from run r07 of the base revision unless a row says otherwise. Pins, outlin
 scan chains are the same in every routed run since r05, and the clock, IR and power figures are
 from r19, the release build that both revisions of release 1.1 are made from.
 
-Release 1.4 (r42 for the base, e13 for the ECO revision) is signed off (SIGNOFF PASS on both),
-and its register clock arrivals lie within 0.275 ns of the mean at the slow corner, 0.204 ns at
-typical and 0.197 ns at fast on the base (0.274, 0.205 and 0.197 ns on the revision), inside the
-specification's 0.3 ns, by the project's own clock check. Its RTL is release 1.2's, which differs
-from release 1.1's (r19, e04) in the egress credit count only (specification section Egress); the
-ports, registers and port budgets below are unchanged by it. Its build has the same outline and
-chains as r19, but its bank rows start 0.48 um further west, and its pin positions were not
-compared with the table below. The clock, IR and power figures below are release 1.1's; those of
-release 1.4 are in the README.
+Release 1.4 (r42 and r43 for the base, e13 for the ECO revision) passed sign-off on both revisions,
+though not from one clean build (README), and its register clock arrivals lie within 0.275 ns of
+the mean at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and
+0.197 ns on the revision), inside the specification's 0.3 ns, by the project's own clock check. Its
+RTL is release 1.2's, which differs from release 1.1's (r19, e04) in the egress credit count only
+(specification section Egress); the ports, registers and port budgets below are unchanged by it.
+Its build has the same outline and chains as r19, but its bank rows start 0.48 um further west, and
+its pin positions were not compared with the table below. The clock, IR and power figures below are
+release 1.1's; those of release 1.4 are in the README.
 
 Each SRAM input that no tie cell drives has an ``sg13g2_antennanp`` diode beside it inside the
 block (928 in all), so the block's GDS meets the kit's antenna rule at the SRAM inputs with the

@@ -1397,10 +1397,10 @@ upsizing and balance) and add hold and electrical buffers, each of which can tak
 a path that had the margin. So each setup repair comes after such a change in its stage, and the
 routed repair repairs setup again after its last electrical repair.
 
-The resizer does not reach the margin everywhere. On the closed base of release 1.4 (r42), 13
-endpoints fail at 9.346 ns, worst -0.167 ns, TNS -0.596 ns, and 9 lie under 0.35 ns of slack at
-9.709 ns (the project's endpoint slack report), so the margin is a listed miss; the ECO rounds
-mend what is left (section Result).
+The resizer does not reach the margin everywhere. On the closed base of release 1.4 (r42 and r43
+alike), 13 endpoints fail at 9.346 ns, worst -0.167 ns, TNS -0.596 ns, and 9 lie under 0.35 ns of
+slack at 9.709 ns (the project's endpoint slack report), so the margin is a listed miss; the ECO
+rounds mend what is left (section Result).
 
 Timing exceptions
 =================

@@ -604,6 +604,28 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 61,435
      - 1,264,399
      - SIGNOFF PASS, 30 checks; 425 cells changed (0.69%); round 3 gave the slow nor3_2 ``u_context/_13782_`` a buffer and met setup; own checks pass, antenna ratio 200.8 at most; release 1.4
+   * - r43
+     - 2
+     - GDS and sign-off, one ``make signoff THREADS=12`` from a clean checkout of 53d13df into an empty folder
+     - +0.196
+     - 0.000
+     - +0.052 (fast)
+     - 0
+     - 0 router violations
+     - 61,199
+     - 1,259,876
+     - every stage report and the endpoint slack report equal r42's (13 endpoints fail at 9.346 ns, worst -0.167 ns); sign-off running
+   * - e14
+     - 2
+     - 107 MHz ECO revision of r43 in the same make, five rounds
+     - +0.202 (at 9.346 ns)
+     - 0.000
+     - +0.100 (fast, the flow's final report)
+     - 0
+     - 0 router violations
+     - 61,435
+     - 1,264,399
+     - rounds as e12's 1 and 2 and e13's 3 to 5 (426 of 1,835 changes in the rounds' count); final report equal to e13's; sign-off running
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and

@@ -1,0 +1,94 @@
+r43 and e14: release 1.4 from one clean make
+============================================
+
+r43 (base) and e14 (107 MHz revision) are one ``make signoff THREADS=12`` from a clean checkout of
+53d13df, whose flow, constraints and ECO rounds are those of 4aeb1ea (53d13df changes only
+documents, records, the layout picture and pending rows). It is the build that release 1.4 needs:
+r42's base came from one clean make of ee490da, but that make's revision e12 failed, and the
+released revision e13 came from a second make at 4aeb1ea in r42's folder.
+
+Build
+-----
+
+The repository was cloned fresh at 53d13df into a new folder, ``build/`` linked to an empty
+folder under ``/var/cache``, and ``make signoff THREADS=12`` started at 06:28 UTC. No step was
+done by hand, no file of the checkout was changed, and no stage was taken from another folder.
+
+This machine is slower than r42's (15 cores at 2.0 GHz): the base's stages took 3 h 32 min from
+synthesis to the final database, against about 2 h for r42, and sign-off's LVS took 2,087 s
+against 1,056 s. Stage times from the stage reports: tree 10.9 min, balance 9.3, global route
+23.4, route 40.3, routed repair 28.2, closing 2.8 (its report step), final 2.1.
+
+Base r43
+--------
+
+Every figure of the base that the flow's reports give equals r42's:
+
+- Global route: setup -0.028 ns at slow, 57,153 cells, overflow 0, 2 macro diodes moved back onto
+  their pins' nets.
+- Route: setup -0.901 ns at slow, 57,240 cells, 0 router violations, 0 antenna nets.
+- Routed repair: -1.868 ns before its repair; 2 far-group buffers merged, 164 chain cells upsized,
+  2,300 balance buffers (0.363 ns before, 0.219 ns planned); 7,012 nets rerouted, 0 router
+  violations, 0 antenna nets.
+
+The closing stage::
+
+   Input of close1, setup slow: WNS -2.321 ns, TNS -136.448 ns, 479 endpoints failing
+   Changed by close1: 34 added, 152 resized, 61 moved, 0 removed, 97 rewired
+   Input of close2, setup slow: WNS -0.017 ns, TNS -0.017 ns, 1 endpoints failing
+   Changed by close2: 10 added, 17 resized, 13 moved, 0 removed, 50 rewired
+   Input of close3, setup slow: WNS 0.086 ns, TNS 0.000 ns, 0 endpoints failing
+   Changed by close3: 2 added, 5 resized, 5 moved, 0 removed, 22 rewired
+   Input of close4, setup slow: WNS 0.129 ns, TNS 0.000 ns, 0 endpoints failing
+   Changed by close4: 1 added, 2 resized, 1 moved, 0 removed, 11 rewired
+   Routed close4, setup slow: WNS 0.196 ns, TNS 0.000 ns, 0 endpoints failing
+   Routed close4, hold fast: WNS 0.052 ns, TNS 0.000 ns, 0 endpoints failing
+   Closed: no setup, hold, slew, capacitance or fanout miss at any corner
+
+The final database has 61,199 standard cells with 2,828 hold buffers (``make stage-cells
+CELLS_STAGES=final``), as r42. Setup endpoints at the slow corner, func mode (``make
+endpoint-slack`` on the final database and close4's extraction)::
+
+   slack (ns)       9.709 ns        9.346 ns
+                    r42    r43      r42    r43
+   below 0            0      0       13     13
+   0 to 0.1           0      0       39     39
+   0.1 to 0.2         1      1      101    101
+   0.2 to 0.35        8      8      154    154
+   worst slack   +0.196 +0.196   -0.167 -0.167
+   TNS            0.000  0.000   -0.596 -0.596
+
+So at 9.346 ns the closed base fails 13 endpoints, worst -0.167 ns, within release 1.1's bound of
+43 endpoints and -0.263 ns.
+
+Revision e14
+------------
+
+The make's revision ran the five rounds on r43's final database at 9.346 ns, against a limit of
+1,835 changes (3% of 61,199). Every round repeated e12's rounds 1 and 2 and e13's rounds 3 to 5::
+
+   Input of round1, setup slow: WNS -0.167 ns, TNS -0.596 ns, 13 endpoints failing
+   Changed by round1: 221 added, 124 resized, 64 moved, 0 removed, 344 rewired
+   repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -max_buffer_percent 1.199 stopped: RSZ-0074
+   Input of round2, setup slow: WNS -0.237 ns, TNS -0.454 ns, 3 endpoints failing
+   Changed by round2: 10 added, 0 resized, 0 moved, 0 removed, 21 rewired
+   Input of round3, setup slow: WNS -0.202 ns, TNS -0.340 ns, 2 endpoints failing
+   eco: u_context/_13782_/Y gets a buffer beside it
+   eco: 1 slow stages given a buffer
+   Changed by round3: 4 added, 1 resized, 1 moved, 0 removed, 22 rewired
+   Input of round4, setup slow: WNS 0.202 ns, TNS 0.000 ns, 0 endpoints failing
+   Changed by round4: nothing, so the input is passed on without routing
+   eco: after routing, 236 added, 125 resized, 65 moved, 0 removed against the base, 426 of 1835
+
+The finishing stage's report reads setup +0.202 ns at slow, hold +0.100 ns at fast, 61,435
+standard cells and 1,264,399 um2, as e13's.
+
+Sign-off
+--------
+
+Both revisions' recorded sign-off runs were still running when this record was written: the base's
+had passed every check but DRC, and the revision's had passed its first 13 checks. Their results,
+the own checks, the views and the release bars are not yet read.
+
+``runs/r43_final.png`` is the finishing stage's ``final_full.png`` of r43, reduced with ``convert
+-resize 720x -colors 64``; it equals r42's picture pixel for pixel (``compare -metric AE`` reads 0).

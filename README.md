@@ -7,67 +7,68 @@ When every member page of a stripe has arrived, the slot's 256 parity beats leav
 AXI4-Stream egress port. Firmware opens, frees and aborts slots over a 32-bit AXI4-Lite port. The
 block is one flat level, `corvus_rpe`, planned for sign-off at 103 MHz and a timing ECO to 107 MHz.
 
-![Routed layout, run r42](runs/r42_final.png)
+![Routed layout, run r43](runs/r43_final.png)
 
-Release 1.4 is the signed-off release: runs r42 for the base and e13 for the ECO revision, both
-`SIGNOFF PASS` (29 and 30 checks, and 30 and 31 under the release bars). r42 was made by one `make signoff THREADS=12` from a clean checkout
-of ee490da into an empty build folder. That make's own 107 MHz revision (e12) stopped 0.226 ns
-short at two clock gate enables, so e13 was made in the same folder by `make signoff-eco
-THREADS=12` at 4aeb1ea, which changes only the ECO's round 3 and reran rounds 3 to 5, the
-finishing stage, the revision's sign-off, its own checks and its views; the base read nothing
-that changed. Its clk_core register clock arrivals lie within 0.275 ns of their mean at the slow
-corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and 0.197 ns on the revision, own
-clock check), inside the specification's 0.3 ns. The RTL is that of release 1.2 (commit 0ad5958),
-which changed the egress credit count (specification section Egress); release 1.3 is commit
-6e79a93 (runs r40 and e10), release 1.1 commit 8cd7aa3 (runs r19 and e04). No functional ECO or
-metal-change script has been written for any release, since each RTL change was taken by
-building the base again from the RTL.
+Release 1.4 is not signed off as one build: no one clean build has yet passed both of its revisions
+(`signoff/pending`, row release_build). Its layout is that of commit 53d13df, whose flow,
+constraints and ECO rounds are those of 4aeb1ea. Its base revision was made twice by one `make
+signoff THREADS=12` from a clean checkout into an empty build folder, r42 at ee490da and r43 at
+53d13df, with equal figures in every stage report; r42 gave `SIGNOFF PASS` (29 checks, 30 under the
+release bars), and r43's sign-off run has no result yet. Its 107 MHz revision passed sign-off only
+as e13 (30 checks, 31 under the release bars), made by a second make, `make signoff-eco THREADS=12`
+at 4aeb1ea in r42's folder, after that make's own revision e12 had stopped 0.226 ns short at two
+clock gate enables. The revision of the clean make r43, e14, repeated e13's rounds and final report
+and has no sign-off result yet. The clk_core register clock arrivals lie within 0.275 ns of their
+mean at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and
+0.197 ns on e13, own clock check), inside the specification's 0.3 ns. The RTL is that of release
+1.2 (commit 0ad5958), which changed the egress credit count (specification section Egress); release
+1.3 is commit 6e79a93 (runs r40 and e10), release 1.1 commit 8cd7aa3 (runs r19 and e04). No
+functional ECO or metal-change script has been written for any release, since each RTL change was
+taken by building the base again from the RTL.
 
-Against release 1.3, every SRAM input that no tie cell drives has an antenna diode beside it,
-kept on its pin's net through every repair, and two own checks read the result on the final
-database and the GDS (specification section Antennas). Every setup repair after the tree stage
-now keeps the ECO margin of 0.4 ns, where they repaired with 0.1 ns or none after the clock
-changes of the leaf balance and the routed repair (specification section ECO margin): the closed
-base fails 13 endpoints at 9.346 ns, worst -0.167 ns, against release 1.3's 118 and -0.288 ns.
-The ECO's round 3 gives a buffer to a slow stage on a failing path that has no larger size. The
-run record is r42.
+Every SRAM input that no tie cell drives has an antenna diode beside it, kept on its pin's net
+through every repair, and two own checks read the result on the final database and the GDS
+(specification section Antennas). Every setup repair after the tree stage keeps the ECO margin of
+0.4 ns (specification section ECO margin), but the resizer does not reach it everywhere: the
+closed base fails 13 endpoints at 9.346 ns, worst -0.167 ns, and the ECO rounds close them. The
+run records are r42 and r43.
 
-The second clock tree of the plan, behind `CLOCK_TREE=second`, met the arrival limit in its
-trials but is not used: in r16 it failed 75 endpoints at 9.346 ns against the first tree's 48,
-and in r23, carried on to the ECO rounds (e05) under the plan's later rule, its setup at 9.709 ns
-failed by 0.635 ns at the crossbar's bank 1 clock gate, where the closing stage's repair has a
-blind spot that is not yet explained (record r23). The base's size (61,199 cells in r42 against
-about 31,000), the ECO margin of 0.4 ns, and an antenna check in the sign-off command that sees
-the metal inside an SRAM are open. Each open item stands in `signoff/pending` with its figure and
-run.
+The second clock tree of the plan, behind `CLOCK_TREE=second`, met the arrival limit in its trials
+but is not used: in r16 it failed 75 endpoints at 9.346 ns against the first tree's 48, and in r23,
+carried on to the ECO rounds (e05) under the plan's later rule, its setup at 9.709 ns failed by
+0.635 ns at the crossbar's bank 1 clock gate, where the closing stage's repair has a blind spot
+that is not yet explained (record r23). The base's size (61,199 cells in r43 against about 31,000),
+the ECO margin of 0.4 ns, one clean build that passes both revisions, and an antenna check in the
+sign-off command that sees the metal inside an SRAM are open. Each open item stands in
+`signoff/pending` with its figure and run.
 
 ## Targets and results
 
-Release 1.4: base revision r42 and ECO revision e13 (see above). The last column gives release
-1.3's signed-off figures (r40, e10) where they differ.
+Release 1.4: base revision r42 and ECO revision e13 (see above); the clean make r43 gave the base
+the same figures in every stage report and in the endpoint slack report.
 
-| target | specification | base revision, 103 MHz (r42) | ECO revision, 107 MHz (e13) | release 1.3 (r40, e10) |
-|---|---|---|---|---|
-| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.196 ns (sign-off, func, slow); shift met | setup +0.202 ns (sign-off, func, slow, at 9.346 ns); shift met | +0.075 ns, +0.110 ns |
-| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | met in both modes at every corner, worst +0.096 ns (fast) | +0.052 ns, +0.100 ns |
-| setup margin for the ECO | 0.4 ns | not reached: 13 endpoints fail at 9.346 ns, worst -0.167 ns, TNS -0.596 ns; 9 under 0.35 ns at 9.709 ns (endpoint slack script) | | 118 endpoints, worst -0.288 ns |
-| changed instances | at most 3% of the base's standard cells | | 425 cells changed (0.69% of the base) in sign-off's count (235 added, 125 resized, 65 moved); 426 in the rounds' count of 1,835 allowed (3% of 61,199) | 449 (0.75%) |
-| sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | 3.847 to 3.873 on the final netlist | same |
-| egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | 1.000 on the final netlist | same |
-| ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | same RTL | same |
-| last member written to first egress beat | at most 6 cycles | 5 (own latency check) | same RTL | same |
-| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.97% | frozen | same |
-| size | about 31,000 placed cells | 61,199 routed standard cells | 61,435 standard cells | 60,207, 60,533 |
-| scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | the base's chains; every chain shifts on the final netlist | same |
-| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | met: up to 0.275 ns from the mean at slow, 0.204 ns at typical, 0.197 ns at fast; macro branch 1.24 ns early | frozen; up to 0.274 ns at slow, 0.205 ns at typical, 0.197 ns at fast | 0.291 ns at slow, 1.31 ns |
-| clock pin slew | at most 150 ps at typical (sign-off) | met, 140 ps at most of 10,310 register clock pins | met, 140 ps (frozen tree) | 136 ps |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | met at every corner in both modes | met |
-| antennas | the kit's rules | check_antennas passes (sign-off); in the GDS, macros included, no ratio over 220 and 8 items at 200.8 against 200 (own check); 928 SRAM inputs with a diode within 57.9 um (own check) | as for the base: check_antennas passes (sign-off); in the GDS the same 8 items at 200.8 and none over 220; 928 diodes within 57.9 um (own checks) | sign-off's check only |
-| static IR drop | at most 3% per rail | 0.17% (2.05 mV) at worst, fed at the TopMetal1 pins; 245.6 mW on the workload, 59.6 mW of it in the clock network | 0.18% (2.13 mV) at worst; 255.3 mW on the workload at 9.346 ns, 61.9 mW of it in the clock network | 0.16%, 245.3 mW, 255.0 mW |
-| DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | pass (as for the base); LVS pass | same |
-| equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | pass; frozen check pass | same |
-| mutants, coverage | sign-off's bars | pass (30 of 30 and 20 of 20; 100% of lines, 98.75% of branches) | same RTL | same |
-| TopMetal2 | no shape | none drawn (own check) | none drawn (own check) | same |
+| target | specification | base revision, 103 MHz (r42) | ECO revision, 107 MHz (e13) |
+|---|---|---|---|
+| core clock | 103 MHz (9.709 ns), then 107 MHz (9.346 ns), slow corner, 5% OCV, both modes | setup +0.196 ns (sign-off, func, slow); shift met | setup +0.202 ns (sign-off, func, slow, at 9.346 ns); shift met |
+| hold | no negative slack at slow, typical and fast | met in both modes at every corner, worst +0.052 ns (fast) | met in both modes at every corner, worst +0.096 ns (fast) |
+| setup margin for the ECO | 0.4 ns | not reached: 13 endpoints fail at 9.346 ns, worst -0.167 ns, TNS -0.596 ns; 9 under 0.35 ns at 9.709 ns (endpoint slack script) | |
+| changed instances | at most 3% of the base's standard cells | | 425 cells changed (0.69% of the base) in sign-off's count (235 added, 125 resized, 65 moved); 426 in the rounds' count of 1,835 allowed (3% of 61,199) |
+| sustained fold rate | at least 3.0 beats per cycle | 3.864 on the RTL; 3.847 to 3.873 on the synthesized and final netlists | 3.847 to 3.873 on the final netlist |
+| egress rate | 1 beat per cycle | 1.000 on the RTL and both netlists | 1.000 on the final netlist |
+| ingress to parity written | at most 8 cycles | 7, and 8 with a flush competing (own latency check) | same RTL |
+| last member written to first egress beat | at most 6 cycles | 5 (own latency check) | same RTL |
+| outline | near 3:2 at 56% starting utilization | 3717.12 x 2479.68 um core, 55.97% | frozen |
+| size | about 31,000 placed cells | 61,199 routed standard cells | 61,435 standard cells |
+| scan | 16 chains, one domain each, at most 700 flops | 12 x 681, 3 x 682 (clk_core), 1 x 92 (clk_cfg); every chain shifts on the final netlist | the base's chains; every chain shifts on the final netlist |
+| clock tree | arrivals within 0.3 ns of the mean, macro branch about 0.85 ns early | met: up to 0.275 ns from the mean at slow, 0.204 ns at typical, 0.197 ns at fast; macro branch 1.24 ns early | frozen; up to 0.274 ns at slow, 0.205 ns at typical, 0.197 ns at fast |
+| clock pin slew | at most 150 ps at typical (sign-off) | met, 140 ps at most of 10,310 register clock pins | met, 140 ps (frozen tree) |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner in both modes | met at every corner in both modes |
+| antennas | the kit's rules | check_antennas passes (sign-off); in the GDS, macros included, no ratio over 220 and 8 items at 200.8 against 200 (own check); 928 SRAM inputs with a diode within 57.9 um (own check) | as for the base: check_antennas passes (sign-off); in the GDS the same 8 items at 200.8 and none over 220; 928 diodes within 57.9 um (own checks) |
+| static IR drop | at most 3% per rail | 0.17% (2.05 mV) at worst, fed at the TopMetal1 pins; 245.6 mW on the workload, 59.6 mW of it in the clock network | 0.18% (2.13 mV) at worst; 255.3 mW on the workload at 9.346 ns, 61.9 mW of it in the clock network |
+| DRC, LVS | no violation | pass (SRAM macros as the kit's black boxes; density not checked); LVS pass | pass (as for the base); LVS pass |
+| equivalence, crossings, structure, gate-level bench | sign-off checks pass | pass | pass; frozen check pass |
+| mutants, coverage | sign-off's bars | pass (30 of 30 and 20 of 20; 100% of lines, 98.75% of branches) | same RTL |
+| TopMetal2 | no shape | none drawn (own check) | none drawn (own check) |
 
 Figures come from the sign-off run named in the table, or from the flow's stage reports where the
 run record says so. Run records are in `runs/`, and the figures of the recorded sign-off runs in
@@ -95,9 +96,6 @@ SRAM inputs, which `signoff/pending` lists as the tool's gap (row antenna_gds).
 | the kit's antenna deck, read stricter, macros' metal and gates included; a ratio up to 220 listed, above it a failure (`antenna_gds`) | final GDS | pass: no ratio over 220; 8 items listed at 200.8 (Metal4 to TopMetal2, two gate shapes of one flop by the west edge) | pass: no ratio over 220; the same 8 items at 200.8 |
 | no TopMetal2 shape (TM2.bR if one is drawn) | GDS | pass: none drawn | pass: none drawn |
 | supply wiring equal to the base's on every layer | both final databases | | pass: equal on 8 layers |
-
-Release 1.3's own checks (r40, e10) passed on both revisions, with arrivals up to 0.291 and
-0.290 ns from the mean at slow; it had no antenna check of its own.
 
 The constraints set no slew limit on clock paths, so no clock slew script of our own is needed;
 the clock check fails if one is ever added.
@@ -129,7 +127,7 @@ models need Debian's `rumur`.
 | `make region-paths` | failing setup paths at slow and hold paths at fast between clock regions, with both region roots' arrivals and whether the miss is laid at the roots, at 9.346 ns unless `REGION_PERIOD_NS` says otherwise |
 | `make electrical-spread` | every driver's capacitance and every pin's slew at each corner on the flow's extraction and on sign-off's, for a final database and its sign-off run |
 
-`build/` is the build folder. Set `THREADS` for the flow (CI uses 8, r19 ran with 8, r27, r29, r32, r40, r41 and r42 with 12); results repeat at a fixed thread count. A stage is
+`build/` is the build folder. Set `THREADS` for the flow (CI uses 8; the release builds since r27 ran with 12); results repeat at a fixed thread count. A stage is
 rebuilt when the content of its inputs changes.
 
 ## Layout of the repository
