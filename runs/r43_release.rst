@@ -83,12 +83,35 @@ The make's revision ran the five rounds on r43's final database at 9.346 ns, aga
 The finishing stage's report reads setup +0.202 ns at slow, hold +0.100 ns at fast, 61,435
 standard cells and 1,264,399 um2, as e13's.
 
-Sign-off
---------
+Sign-off of the base
+--------------------
 
-Both revisions' recorded sign-off runs were still running when this record was written: the base's
-had passed every check but DRC, and the revision's had passed its first 13 checks. Their results,
-the own checks, the views and the release bars are not yet read.
+The make's recorded sign-off run on the base (``signoff run signoff/corvus_rpe.toml -j 12
+--record``, alongside the revision's rounds)::
+
+   PASS  antenna      1 of 1 items passed, 345 s
+   PASS  electrical   19 of 19 items passed, 422 s
+   PASS  slack        39 of 39 items passed, 447 s
+   PASS  clocks       16 of 16 items passed, 1290 s
+   PASS  ir           2 of 2 items passed, 1490 s
+   PASS  lvs          10 of 10 items passed, 2087 s
+   PASS  drc          3 of 3 items passed, 8073 s
+   SIGNOFF PASS corvus_rpe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure that it wrote to ``runs/signoff.csv`` equals r42's record, which the file held at
+53d13df, so the record did not change. Setup +0.196 ns at slow, hold +0.052 ns at fast; register
+clock pins 140.0 ps at most at typical; port registers within 0.196 ns of the mean at slow; power
+245.59 mW on the workload, 59.57 mW of it in the clock network; IR drop 2.05 mV (0.17%) at worst;
+61,199 standard cells, 1,259,876 um2. Its antenna check still ran check_antennas on the routed
+database only (0 nets over the rule), as the pending row antenna_gds says.
+
+Not finished
+------------
+
+The make was still running when this record was last written: the base's own checks and views,
+and the revision's recorded sign-off run, whose DRC on this machine takes about as long as the
+base's (8,073 s). The revision's sign-off, own checks and views, and the release bars of both
+revisions, have no result here.
 
 ``runs/r43_final.png`` is the finishing stage's ``final_full.png`` of r43, reduced with ``convert
 -resize 720x -colors 64``; it equals r42's picture pixel for pixel (``compare -metric AE`` reads 0).

@@ -614,7 +614,7 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 0 router violations
      - 61,199
      - 1,259,876
-     - every stage report and the endpoint slack report equal r42's (13 endpoints fail at 9.346 ns, worst -0.167 ns); sign-off running
+     - SIGNOFF PASS, 29 checks, every recorded figure equal to r42's; every stage report and the endpoint slack report equal r42's (13 endpoints fail at 9.346 ns, worst -0.167 ns)
    * - e14
      - 2
      - 107 MHz ECO revision of r43 in the same make, five rounds
