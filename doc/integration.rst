@@ -6,19 +6,17 @@ Corvus-RPE is one flat hard block, ``corvus_rpe``, with its sixteen SRAM macros 
 in two revisions that share pins, outline, power grid and clock tree: the base revision at
 103 MHz and the ECO revision at 107 MHz. The ports and registers are specified in the Corvus-RPE
 interface document, and the design behind them in the Corvus-RPE specification. Figures below
-come from run r07 of the base revision unless a row says otherwise. Pins, outline, power grid and
-scan chains are the same in every routed run since r05, and the clock, IR and power figures are
-from r19, the release build that both revisions of release 1.1 are made from.
+come from r43, the clean build of release 1.4's base revision, unless a row says otherwise; the
+ECO revision keeps its pins, outline, power grid, scan chains and clock tree.
 
-Release 1.4 (r42 and r43 for the base, e13 for the ECO revision) passed sign-off on both revisions,
-though not from one clean build (README), and its register clock arrivals lie within 0.275 ns of
-the mean at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and
-0.197 ns on the revision), inside the specification's 0.3 ns, by the project's own clock check. Its
-RTL is release 1.2's, which differs from release 1.1's (r19, e04) in the egress credit count only
-(specification section Egress); the ports, registers and port budgets below are unchanged by it.
-Its build has the same outline and chains as r19, but its bank rows start 0.48 um further west, and
-its pin positions were not compared with the table below. The clock, IR and power figures below are
-release 1.1's; those of release 1.4 are in the README.
+Release 1.4's base revision passed sign-off from one clean build (r43, figures equal to r42's);
+its ECO revision passed sign-off as e13, made by a second make in r42's folder, and the clean
+build's own revision (e14) has no sign-off result yet (README). The register clock arrivals lie
+within 0.275 ns of the mean at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the
+base (0.274, 0.205 and 0.197 ns on e13), inside the specification's 0.3 ns, by the project's own
+clock check. Its RTL is release 1.2's, which differs from release 1.1's in the egress credit count
+only (specification section Egress); the ports, registers and port budgets below are unchanged by
+it.
 
 Each SRAM input that no tie cell drives has an ``sg13g2_antennanp`` diode beside it inside the
 block (928 in all), so the block's GDS meets the kit's antenna rule at the SRAM inputs with the
@@ -33,8 +31,9 @@ The die is 3737.28 by 2502.36 um (9.352 mm2) and the core 3717.12 by 2479.68 um.
 fixed at RTL freeze, and the ECO revision keeps it.
 
 Every signal pin is a 0.2 um wide, 1 um deep shape at the die edge, on Metal3 on the west and east
-edges and on Metal4 on the north and south edges. Positions are measured from the lower left
-corner of the die, in the abstract of r07.
+edges and on Metal4 on the north and south edges. Positions are measured from the lower left corner
+of the die, to the pin shape's lower left corner, in the final layout of r43; the ECO revision
+keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +78,17 @@ corner of the die, in the abstract of r07.
      - 107
      - north
      - Metal4
-     - x 46.94 to 765.02
+     - x 46.94 to 763.10
    * - scan\_
      - 34
      - south
      - Metal4
-     - x 40.22 to 717.02
+     - x 40.22 to 715.10
    * - rst_core_n, clk_core
      - 2
      - south
      - Metal4
-     - x 737.66 and 757.82
+     - x 735.74 and 755.90
    * - VDD, VSS
      - 2
      - top
@@ -127,12 +126,11 @@ corner and in both directions. Paths between the clocks are timed as synchronous
 constraints add these 150 ps to their setup and hold uncertainty. A larger skew takes the excess
 from the hold margin of those paths.
 
-Inside the block, the clk_cfg tree is delayed at its root to match the mean clk_core register at
-the slow corner.
-The mean register arrival from each port is given below (own clock check on the final
-extraction of r19, the base that both revisions share, since the tree is frozen for the ECO). The timing views count
-it into every arc, so the chip balances its own tree against the views and not against the
-ports.
+Inside the block, the clk_cfg tree is delayed at its root toward the mean clk_core register at
+the slow corner; in r43 its registers arrive 0.291 ns before that mean. The mean register arrival
+from each port is given below (own clock check on the final extraction of r43; the ECO revision
+keeps the tree, and its final report gives the same means within 1 ps). The timing views count it
+into every arc, so the chip balances its own tree against the views and not against the ports.
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +141,13 @@ ports.
      - typical
      - fast
    * - clk_core
-     - 3.549 ns
-     - 2.252 ns
-     - 1.534 ns
+     - 3.114 ns
+     - 1.993 ns
+     - 1.365 ns
    * - clk_cfg
-     - 3.086 ns
-     - 1.943 ns
-     - 1.308 ns
+     - 2.823 ns
+     - 1.775 ns
+     - 1.189 ns
 
 Resets
 ======
@@ -259,9 +257,9 @@ the chains (their BIST inputs are tied inactive).
    * - Port
      - Use
    * - scan_in[14:0], scan_out[14:0]
-     - chains 0 to 14, clk_core flops only, 681 or 682 flops each (r07)
+     - chains 0 to 14, clk_core flops only, 681 or 682 flops each (r43)
    * - scan_in[15], scan_out[15]
-     - chain 15, clk_cfg flops only, 92 flops (r07)
+     - chain 15, clk_cfg flops only, 92 flops (r43)
    * - scan_en
      - shift enable, and test enable of every clock gate
    * - scan_mode
@@ -283,7 +281,7 @@ at x 22.58 um and the first VDD strap at x 60.38 um. The supply is 1.2 V nominal
 * TopMetal1 over the block is the block's own. The abstract covers it whole.
 * TopMetal2 lines over the block that are wider than 5 um and run side by side for more than
   50 um must stand at least 5 um apart (TM2.bR). The block draws no TopMetal2 shape (own check,
-  r07), so the rule concerns only the chip's own straps.
+  r43), so the rule concerns only the chip's own straps.
 
 IR drop
 -------
@@ -301,11 +299,11 @@ and its measured drop is far below that.
      - Share of 1.2 V
      - Conditions
    * - VDD
-     - 1.69 mV
-     - 0.14%
-     - 247.6 mW on the sustained workload at 103 MHz, typical corner, r19
+     - 2.05 mV
+     - 0.17%
+     - 245.6 mW on the sustained workload at 103 MHz, typical corner, r43
    * - VSS
-     - 1.56 mV
+     - 1.55 mV
      - 0.13%
      - as for VDD
 

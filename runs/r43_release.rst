@@ -105,6 +105,26 @@ clock pins 140.0 ps at most at typical; port registers within 0.196 ns of the me
 61,199 standard cells, 1,259,876 um2. Its antenna check still ran check_antennas on the routed
 database only (0 nets over the rule), as the pending row antenna_gds says.
 
+Integration figures
+-------------------
+
+The integration notes gave pins, scan chains and TopMetal2 from r07 and clocks and IR drop from
+r19. They now give r43's, read as follows:
+
+- Pins: the 888 signal pins of r43's final DEF, grouped by port prefix, measured to each shape's
+  lower left corner (one-off Python reading of the PINS section, not kept). West and east pins
+  and clk_cfg and rst_cfg_n equal the old table. On the north and south edges the last pins lie
+  1.92 um further west than the table gave: cfg\_ and cfg_irq end at x 763.10 (765.02), scan\_
+  at 715.10 (717.02), rst_core_n and clk_core stand at 735.74 and 755.90 (737.66 and 757.82).
+  The TopMetal1 supply straps equal the table (49 of each net, first VSS at x 22.58, first VDD at
+  60.38, y 11.12 to 2491.24).
+- Clock: mean register arrivals from the own clock check on r43 (clk_core 3.114, 1.993 and 1.365
+  ns; clk_cfg 2.823, 1.775 and 1.189 ns at slow, typical and fast); e14's final report gives the
+  same means within 1 ps.
+- IR drop: sign-off's r43 run, VDD 2.05 mV (0.17%), VSS 1.55 mV (0.13%), at 245.6 mW.
+- Scan: 12 chains of 681 and 3 of 682 clk_core flops and one of 92 clk_cfg flops
+  (``reports/scan_chains.rpt``); TopMetal2: none drawn (own check ``tm2`` on r43).
+
 Not finished
 ------------
 
