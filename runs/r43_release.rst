@@ -105,6 +105,20 @@ clock pins 140.0 ps at most at typical; port registers within 0.196 ns of the me
 61,199 standard cells, 1,259,876 um2. Its antenna check still ran check_antennas on the routed
 database only (0 nets over the rule), as the pending row antenna_gds says.
 
+Own checks on the base (``make own-checks``, run by the make after the sign-off run), all pass:
+scan shift (16 chains, 882 cycles at 40 ns), four-state (0 unknown control outputs in 429 core
+cycles), latency (8 and 5 cycles at worst), netlist figures (fold_rate 3.847 to 3.873,
+egress_rate 1.000 on the synthesized and final netlists), utilization (55.97%), TopMetal2 (none
+drawn), ``macro_diodes`` (928 inputs, farthest 57.9 um), ``antenna_gds`` (no ratio over 220; the
+same 8 items at 200.8 as r42, Metal4 to TopMetal2 at about (25.3, 1302.5) um) and the clock
+check::
+
+   clk_core registers slow    10218    2.968    3.114    3.389    0.421     0.275
+   clk_core registers typ     10218    1.879    1.993    2.197    0.318     0.204
+   clk_core registers fast    10218    1.257    1.365    1.562    0.306     0.197
+
+with the macro branch 1.240 ns before the mean register at slow.
+
 Integration figures
 -------------------
 
@@ -128,10 +142,10 @@ r19. They now give r43's, read as follows:
 Not finished
 ------------
 
-The make was still running when this record was last written: the base's own checks and views,
-and the revision's recorded sign-off run, whose DRC on this machine takes about as long as the
-base's (8,073 s). The revision's sign-off, own checks and views, and the release bars of both
-revisions, have no result here.
+The make was still running when this record was last written: the base's views, and the revision's
+recorded sign-off run, whose DRC on this machine takes about as long as the base's (8,073 s). The
+revision's sign-off, own checks and views, and the release bars of both revisions, have no result
+here.
 
 ``runs/r43_final.png`` is the finishing stage's ``final_full.png`` of r43, reduced with ``convert
 -resize 720x -colors 64``; it equals r42's picture pixel for pixel (``compare -metric AE`` reads 0).
