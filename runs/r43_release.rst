@@ -139,13 +139,25 @@ r19. They now give r43's, read as follows:
 - Scan: 12 chains of 681 and 3 of 682 clk_core flops and one of 92 clk_cfg flops
   (``reports/scan_chains.rpt``); TopMetal2: none drawn (own check ``tm2`` on r43).
 
+Sign-off of the revision
+------------------------
+
+The make's recorded sign-off run on e14 (``signoff run signoff/corvus_rpe_eco.toml -j 12
+--record``) ended at 14:08 UTC with DRC in 7,999 s::
+
+   SIGNOFF PASS corvus_rpe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every figure that it wrote to ``runs/signoff.csv`` equals e13's record, so the file did not change:
+setup +0.202 ns at 9.346 ns, hold +0.096 ns at fast, 61,435 standard cells, 1,264,399 um2, 235
+cells added (frozen check: ports, pins, outline, clock tree, logic and supply layers unchanged),
+register clock pins 140.0 ps at most at typical, power 255.33 mW (61.88 mW clock), IR drop 2.13 mV
+(0.18%).
+
 Not finished
 ------------
 
-The make was still running when this record was last written: the base's views, and the revision's
-recorded sign-off run, whose DRC on this machine takes about as long as the base's (8,073 s). The
-revision's sign-off, own checks and views, and the release bars of both revisions, have no result
-here.
+The session ended while the make ran the revision's own checks (its ``antenna_gds`` had started):
+the revision's own checks and views, and the release bars of both revisions, have no result here.
 
 ``runs/r43_final.png`` is the finishing stage's ``final_full.png`` of r43, reduced with ``convert
 -resize 720x -colors 64``; it equals r42's picture pixel for pixel (``compare -metric AE`` reads 0).

@@ -625,7 +625,7 @@ measured before the clock tree and routing, so those columns read "not run" ther
      - 0 router violations
      - 61,435
      - 1,264,399
-     - rounds as e12's 1 and 2 and e13's 3 to 5 (426 of 1,835 changes in the rounds' count); final report equal to e13's; sign-off running
+     - rounds as e12's 1 and 2 and e13's 3 to 5 (426 of 1,835 changes in the rounds' count); final report equal to e13's; SIGNOFF PASS, 30 checks, every recorded figure equal to e13's; own checks, views and release bars not finished
 
 For r04 and later runs that reached a GDS the slack is after detailed route with extracted
 parasitics and propagated clocks, the DRC column is the router's own count, and the placed cells and
