@@ -11,11 +11,12 @@ ECO revision keeps its pins, outline, power grid, scan chains and clock tree.
 
 Release 1.4's base revision passed sign-off from one clean build (r43, figures equal to r42's); its
 ECO revision passed sign-off as e13, made by a second make in r42's folder, and the clean build's
-own revision (e14) has no sign-off result yet (README). The register clock arrivals lie within
-0.275 ns of the mean at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the base
-(0.274, 0.205 and 0.197 ns on e13), inside the specification's 0.3 ns, by the project's own clock
-check. Its RTL is release 1.2's, which differs from release 1.1's in the egress credit count only
-(specification section Egress); the ports, registers and port budgets below are unchanged by it.
+own revision (e14) passed sign-off with e13's figures, while its own checks and the release bars
+have no result yet (README). The register clock arrivals lie within 0.275 ns of the mean at the
+slow corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and 0.197 ns on
+e13), inside the specification's 0.3 ns, by the project's own clock check. Its RTL is release
+1.2's, which differs from release 1.1's in the egress credit count only (specification section
+Egress); the ports, registers and port budgets below are unchanged by it.
 
 Each SRAM input that no tie cell drives has an ``sg13g2_antennanp`` diode beside it inside the
 block (928 in all), so the block's GDS meets the kit's antenna rule at the SRAM inputs with the

@@ -17,14 +17,15 @@ signoff THREADS=12` from a clean checkout into an empty build folder, r42 at ee4
 figures, and r42 passed the release bars (30 checks). Its 107 MHz revision passed sign-off only as
 e13 (30 checks, 31 under the release bars), made by a second make, `make signoff-eco THREADS=12` at
 4aeb1ea in r42's folder, after that make's own revision e12 had stopped 0.226 ns short at two clock
-gate enables. The revision of the clean make r43, e14, repeated e13's rounds and final report and
-has no sign-off result yet. The clk_core register clock arrivals lie within 0.275 ns of their mean
-at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274, 0.205 and 0.197 ns
-on e13, own clock check), inside the specification's 0.3 ns. The RTL is that of release 1.2 (commit
-0ad5958), which changed the egress credit count (specification section Egress); release 1.3 is
-commit 6e79a93 (runs r40 and e10), release 1.1 commit 8cd7aa3 (runs r19 and e04). No functional ECO
-or metal-change script has been written for any release, since each RTL change was taken by
-building the base again from the RTL.
+gate enables. The revision of the clean make r43, e14, repeated e13's rounds and gave SIGNOFF PASS
+(30 checks) with every recorded figure equal to e13's, but its own checks and views and the release
+bars of both revisions have no result yet. The clk_core register clock arrivals lie within 0.275 ns
+of their mean at the slow corner, 0.204 ns at typical and 0.197 ns at fast on the base (0.274,
+0.205 and 0.197 ns on e13, own clock check), inside the specification's 0.3 ns. The RTL is that of
+release 1.2 (commit 0ad5958), which changed the egress credit count (specification section Egress);
+release 1.3 is commit 6e79a93 (runs r40 and e10), release 1.1 commit 8cd7aa3 (runs r19 and e04). No
+functional ECO or metal-change script has been written for any release, since each RTL change was
+taken by building the base again from the RTL.
 
 Every SRAM input that no tie cell drives has an antenna diode beside it, kept on its pin's net
 through every repair, and two own checks read the result on the final database and the GDS
